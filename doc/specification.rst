@@ -1,0 +1,303 @@
+Guastalla-EC specification
+==========================
+
+Guastalla-EC is a full-duplex echo and adjacent-leakage canceller for one 96 MHz upstream OFDMA channel of a
+DOCSIS cable node. It takes the received upstream samples and two downstream references, estimates the echo of
+the overlapping downstream sub-band and the leakage of the adjacent one with adaptive complex FIR filters, and
+subtracts the estimate from the received samples. It is hardened as one flat block in ASAP7. The core clock
+``clk`` runs at 1.1264 GHz, exactly 11 cycles for each sample at 102.4 Msps, and the register port runs on the
+asynchronous configuration clock ``cfg_clk`` at 50 MHz.
+
+This document fixes the behaviour bit for bit. The reference model in ``model/`` implements it, and the
+testbench compares the RTL with the model. Ports, registers and the outcome of colliding requests are listed
+in the interface description.
+
+Data flow
+---------
+
+Each stream carries at most one complex sample every 11 cycles, marked by a one-cycle valid. An accepted
+received sample starts a frame. For each reference, a history unit keeps the last 257 samples (a holding
+register in front of a 256-word ring in ``fakeram7_256x32``) and once a frame selects the sample that lies the
+programmed bulk delay back. That sample enters a delay line of flops at the next frame start.
+
+The echo delay line holds ``10 x ECHO_LANES`` samples and the adjacent delay line ``10 x ADJ_LANES``. Each lane
+owns ten consecutive taps of one delay line and a ``fakeram_32x46`` with its coefficients. In every frame a lane
+multiplies its ten samples by ten coefficients and accumulates the products. The lane results are summed,
+subtracted from the received sample, rounded and saturated to form the output. The error that remains adapts the
+coefficients through a delayed LMS update, one coefficient per lane per frame.
+
+The default build has ``ECHO_LANES = 4`` and ``ADJ_LANES = 2``. The sum is the sizing parameter of the block and
+may be any value from 4 to 8. Extra lanes go to echo first.
+
+Number formats
+--------------
+
+All samples and coefficients are two's complement integers. Complex values are written as I and Q.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Width
+     - Range or meaning
+   * - Received sample ``r`` (``rx_i``, ``rx_q``)
+     - 12 + 12
+     - -2048 to 2047
+   * - Reference sample ``x`` (``ref_*_i``, ``ref_*_q``)
+     - 10 + 10
+     - -512 to 511
+   * - Stored coefficient ``C`` (one macro word)
+     - 46: I in bits 45 to 23, Q in bits 22 to 0
+     - each part -2^22 to 2^22 - 1
+   * - Filter coefficient ``c`` (upper 16 bits of each part)
+     - 16 + 16
+     - ``c = C >> 7`` (bits 22 to 7)
+   * - Product ``p``
+     - 27 + 27
+     - exact
+   * - Lane accumulator ``a``
+     - 31 + 31
+     - exact for ten products
+   * - Estimate ``s``
+     - 34 + 34
+     - exact sum of up to eight lanes
+   * - Difference ``d``
+     - 35 + 35
+     - exact
+   * - Output ``y`` (``out_i``, ``out_q``)
+     - 12 + 12
+     - -2048 to 2047
+
+Filter
+------
+
+Frames are numbered ``m = 0, 1, 2, ...`` in the order their received samples are accepted, counted from the end
+of the core's initialization. Let ``h_e(i)`` and ``h_a(i)`` be the echo and adjacent reference samples selected
+at the read point of frame ``i`` (section Reference alignment), with ``h(i) = 0`` for ``i < 0``. In frame ``m``
+the delay lines hold
+
+``u_e(m, j) = h_e(m - 1 - j)`` for ``j = 0 .. 10 x ECHO_LANES - 1`` and
+``u_a(m, j) = h_a(m - 1 - j)`` for ``j = 0 .. 10 x ADJ_LANES - 1``.
+
+Echo lane ``l`` uses ``u_e(m, 10 l + t)`` at tap ``t = 0 .. 9``. Adjacent lane ``l`` (numbered from 0 within its
+group, and placed after the echo lanes) uses ``u_a(m, 10 l + t)``. With ``c(t)`` the filter coefficient of tap
+``t`` in the set that is active in frame ``m``, each lane forms
+
+``p(t) = c(t) x u`` (complex: ``p_I = c_I u_I - c_Q u_Q``, ``p_Q = c_I u_Q + c_Q u_I``), and
+``a = p(0) + p(1) + ... + p(9)``.
+
+The estimate ``s`` is the sum of ``a`` over all lanes. The received sample ``r`` of frame ``m`` is shifted left
+by 13 bits before the subtraction, so one tap with ``c = 2^15`` maps a full-scale reference onto a full-scale
+received sample:
+
+``d = r x 2^13 - s``
+
+``y = sat12(floor((d + 2^12) / 2^13))``
+
+The division rounds half up (towards plus infinity on a tie) and ``sat12`` clamps each part to -2048 and 2047.
+I and Q are computed alike and independently.
+
+Reference alignment
+-------------------
+
+Reference samples are numbered ``x(0), x(1), ...`` for each reference in the order they are accepted, counted
+from the end of the core's initialization. The read point of frame ``i`` is the ``clk`` edge at which the input
+register captures that frame's received valid. Let ``n(i)`` be the number of samples of a reference accepted at
+that edge or earlier. With the bulk delay ``D`` of that reference in effect for frame ``i``,
+
+``h(i) = x(n(i) - 1 - D)``, or 0 when ``n(i) - 1 - D < 0``.
+
+``D`` runs from 0 to 256 samples, which covers 2.5 us at 102.4 Msps. A delay of 0 selects the newest sample,
+which stands in the holding register. The ring is read at most once a frame and written once for each reference
+sample, and a read and a write never share an edge. These internal events never change which sample a frame
+selects, whatever the timing of a reference valid against the frame.
+
+Adaptation
+----------
+
+The coefficients adapt by delayed LMS with a power-of-two step. In frame ``m`` each lane updates one coefficient,
+tap ``k = m mod 10`` of the set active in frame ``m``. The update uses the output ``e = y(m - 2)`` of frame
+``m - 2`` and the sample ``x = u(m - 2, 10 l + k)`` that multiplied tap ``k`` in frame ``m - 2``:
+
+``g_I = e_I x_I + e_Q x_Q`` and ``g_Q = e_Q x_I - e_I x_Q`` (``g = e x conj(x)``, 23 bits exact)
+
+``T = g`` for a step exponent ``S = 0``, else ``T = floor((g + 2^(S - 1)) / 2^S)`` (rounding half up)
+
+``C' = sat23(C + T)``, for I and Q alike, where ``C`` is the stored 23-bit part and ``sat23`` clamps to
+``-2^22`` and ``2^22 - 1``.
+
+``S`` and the enable come from the step register of the lane's reference. The new word is written in the spare
+slot of frame ``m`` and is first used in frame ``m + 1``. No update is written when ``m < 2``, when the step of
+the lane's reference is disabled, or when a register-port access to the same lane takes the spare slot of frame
+``m``. The last case is a dropped update and increments the saturating counter ``DROPPED``.
+
+The update of frame ``m`` depends only on frames ``m - 2`` and ``m``, whatever the time between frames. A pause
+in the received stream therefore delays updates but loses none, and the two updates pending across a pause are
+made in the first two frames after it.
+
+Frame schedule
+--------------
+
+Edges are counted from the edge E0 at which the input register captures the received valid. All lanes run the
+same slots, so their accumulators finish together.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Event
+   * - E0
+     - received sample captured in the input register
+   * - E1
+     - frame start registered in each lane (slot 0)
+   * - E2 to E11
+     - coefficient macro samples the addresses of the ten taps, starting at tap ``m mod 10`` and wrapping round
+   * - E3 to E12
+     - coefficient register and selected reference register
+   * - E4 to E13
+     - complex product register
+   * - E5 to E14
+     - accumulator, cleared by the first product of the frame in the same cycle
+   * - E12
+     - spare slot of the coefficient macro (update or port access)
+   * - E15, E16
+     - lane reduction, two stages
+   * - E17
+     - subtraction and rounding
+   * - E18
+     - saturation and output register, ``out_valid`` high for one cycle
+
+The latency from the received-sample register to the output register is 18 cycles, against the limit of 20.
+With back-to-back frames E12 of frame ``m`` is E1 of frame ``m + 1``, so the spare slot is the only macro edge
+that no frame reads. The rotated read order never changes a result, because the accumulator is exact.
+
+The stream protocol is checked on each stream. A valid that is captured less than 11 cycles after the previous
+accepted valid of the same stream is an early valid: the sample is dropped, no output is produced for a dropped
+received sample, and the stream's sticky bit in ``STATUS`` is set. Valids captured during the core's reset or
+initialization are ignored and set nothing.
+
+When the received stream stops, the lanes stop after the running frame, and their clocks are gated off once the
+frame and the update terms for the next frame are complete. Gating never changes a result.
+
+Register map
+------------
+
+The register port is a four-phase request and acknowledge port on ``cfg_clk`` with a 12-bit word address and
+32-bit data. Registers are 32 bits wide, unused bits read 0, and writes to read-only bits are ignored.
+An address that holds nothing reads 0 and ignores writes. Every access is acknowledged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x000
+     - ``ID``
+     - read only
+     - 0x4745_0000 + 16 x ECHO_LANES + ADJ_LANES
+     - [31:16] 0x4745, [7:4] echo lanes, [3:0] adjacent lanes
+   * - 0x001
+     - ``CONTROL``
+     - read, write
+     - 0
+     - [1:0] active coefficient set, 0 to 2. A write of 3 leaves the field unchanged.
+   * - 0x002
+     - ``ECHO_DELAY``
+     - read, write
+     - 0
+     - [8:0] bulk delay of the echo reference in samples. A value above 256 is stored as 256.
+   * - 0x003
+     - ``ADJ_DELAY``
+     - read, write
+     - 0
+     - [8:0] bulk delay of the adjacent reference, as ``ECHO_DELAY``
+   * - 0x004
+     - ``ECHO_STEP``
+     - read, write
+     - 0
+     - [3:0] step exponent ``S`` of the echo lanes, [8] update enable
+   * - 0x005
+     - ``ADJ_STEP``
+     - read, write
+     - 0
+     - [3:0] step exponent of the adjacent lanes, [8] update enable
+   * - 0x006
+     - ``STATUS``
+     - read, write 1 to clear
+     - 0
+     - sticky early-valid bits: [0] received, [1] echo reference, [2] adjacent reference
+   * - 0x007
+     - ``DROPPED``
+     - read, any write clears
+     - 0
+     - [15:0] dropped updates, saturating at 65535
+   * - 0x008
+     - ``PORT_STATUS``
+     - read, write 1 to clear
+     - 0 (configuration reset)
+     - [0] coefficient half-order error, sticky
+   * - 0x400 + 64 x lane + 2 x word + half
+     - coefficients
+     - read, write
+     - 0 (initialization)
+     - lane 0 to 7, word 0 to 31, half 0 for I and 1 for Q
+
+``CONTROL``, the delays and the step registers take effect at the next frame start. Registers 0x000 to 0x007 and
+the coefficients are held in the core and are reset by ``rst_n``. ``PORT_STATUS`` and the staging registers are
+held on the ``cfg_clk`` side and are reset by ``cfg_rst_n``.
+
+Coefficient word ``10 x set + tap`` holds tap ``tap`` of set ``set``. Words 30 and 31 are stored but never used by
+the filter. A coefficient half reads as the 23-bit part sign-extended to 32 bits, and a write takes bits 22 to 0
+of the data. A lane number at or above ``ECHO_LANES + ADJ_LANES`` holds nothing.
+
+A 46-bit word is accessed as two halves, I first. An I-half write is staged on the ``cfg_clk`` side and
+acknowledged without reaching the macro. The following Q-half write of the same word sends the whole word, so the
+macro sees one write. An I-half read brings the whole word back, returns its I part and stages the Q part. A
+Q-half read of the same word returns the staged part. A staged half stays valid until it is replaced by the next
+half of its kind, or until a configuration reset clears it. A Q-half write or read that finds no valid staged
+half of the same word leaves the macro unchanged, reads 0 and sets the half-order error in ``PORT_STATUS``.
+
+While frames run, the port reaches a coefficient macro only in the spare slot of a frame, and it has priority
+there. When no frame is running or starting, the port may use any edge of the macro.
+
+Clock domains and resets
+------------------------
+
+``clk`` and ``cfg_clk`` are asynchronous. The only crossing is the register port, which is four-phase with
+levels from end to end. The request level crosses into ``clk`` through a two-flop synchronizer and the held
+write, address and data registers are captured under the synchronized request. The acknowledge and a ready level
+cross back the same way, with the read data held in ``clk`` registers. The port gives no acknowledge while the
+core is in reset or initialization. The held registers of both sides belong to no reset, so they stay stable
+while the other domain captures them.
+
+Both resets are active low and asynchronous at the pins. Each passes through two plain flops of its own clock
+before it clears anything, so both its assertion and its release are synchronous to that clock, and every clear
+in the design is synchronous. In ``scan_mode`` the synchronizer output follows the reset pin.
+
+A core reset alone (``rst_n``) clears the core, its registers and its handshake levels, and starts the
+initialization sequence, which writes zeros to all 256 words of both rings and all 32 words of every coefficient
+macro in 256 cycles. Every clock gate is held open during reset and initialization, so every register starts
+from a known value. The core counts as in reset until the sequence ends. Frame and sample numbering restart at
+0 after it. A request that is still high waits for the sequence to end and then runs, so an access that was
+made but not yet acknowledged is made again with the same held data.
+
+A configuration reset alone (``cfg_rst_n``) clears the ``cfg_clk`` side, drops the request level and
+``reg_ack``, and invalidates both staged halves. The core keeps processing with its configuration, completes an
+access that it has started and drops its acknowledge. A request that the requester still holds after the reset
+runs again as a new access.
+
+Bring-up
+--------
+
+You bring the block up in this order:
+
+#. Start both clocks, then release ``rst_n`` and ``cfg_rst_n`` in either order.
+#. Read ``ID``. The access is acknowledged once the initialization has ended.
+#. Load the coefficients, I half then Q half for each word. No received traffic is needed.
+#. Write the bulk delays, the step registers and ``CONTROL``.
+#. Start the reference streams, then the received stream.
+
+After a core reset alone the coefficients and registers are lost, so you repeat the sequence from step 2.
