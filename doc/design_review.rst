@@ -1,0 +1,128 @@
+Guastalla-EC design review
+==========================
+
+The plan was reviewed before design work from the requirements and the plan alone, and later once more by reading
+the plan against the requirements. Each finding below gives the failing case, its severity, the fix that the
+design carries (or the reason for none) and the test or run that covers it. Test names are the runs of the
+top-level testbench (``+test=NAME``), the sign-off items, and the project's own scripts.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With back-to-back frames the word of tap 9 is captured at E12 and tap 0 is recaptured two edges later, so a
+       late update term is added to the wrong word in three frames of ten.
+     - serious
+     - Rotated read order. Tap ``m mod 10`` is read first and captured at E3, its term is ready before the
+       frame's spare slot, and the word is written in the same frame.
+     - ``adapt`` (200 frames, every coefficient read back bit for bit), ``workload``, the lane's assertion that a
+       captured word is written in its own frame
+   * - R2
+     - With no received traffic, a coefficient access waits for a spare slot that never comes, so ``reg_ack``
+       never rises during bring-up.
+     - serious
+     - With no frame running or starting, the port may use any macro edge, and a pending access opens the lane's
+       clock gate.
+     - ``coef_idle`` (all words of every lane under a watchdog, an access in the cycle of a received valid)
+   * - R3
+     - With toggle handshakes, a reset of one domain alone replays the last access or creates a request that
+       nobody made.
+     - serious
+     - Four-phase handshake with levels from end to end, each reset forcing its own level low, a core ready
+       level, and the whole coefficient word held on the ``cfg_clk`` side.
+     - ``reset_core``, ``reset_cfg`` (odd and even request counts, mid-handshake, an access in the first cycle
+       after each reset)
+   * - R4
+     - Gated registers keep pre-reset data because their gates are closed during reset, so the first outputs
+       after a core reset in traffic differ from a model started from zero.
+     - serious
+     - Every clock gate is held open while the core is in reset or initialization.
+     - ``reset_core`` (60 frames against the model after a reset in traffic), gate simulation from random
+       starts, the four-state reset simulation
+   * - R5
+     - An 8-bit delay reaches 255 samples, 2.49 us, short of the 2.5 us (256 samples) required.
+     - serious
+     - A holding register in front of the ring keeps the newest sample, so 257 samples are held and the 9-bit
+       delay runs from 0 to 256.
+     - ``delays`` (0, 255 and 256, reference valids around the read point)
+   * - R6
+     - The reset bypass mux leaves a live path from ``rst_n`` to every synchronous clear in ``func``, which the
+       crossing check rejects.
+     - serious
+     - Case analysis on ``scan_mode`` and ``scan_en`` in each mode, and a crossing entry of its own for the
+       bypassed resets in ``shift``.
+     - ``signoff run --early`` in CI, sign-off item crossings
+   * - R7
+     - Six stacked coefficient macros with their 2 um halos need 91.2 um and fill the whole core, leaving no
+       north strip, and 12.5 um bands are not whole rows.
+     - serious
+     - Band heights in whole rows after a north strip of at least 8 rows, and the coefficient macros of even and
+       odd lanes in two staggered columns.
+     - the CI floorplan check, the CI flow through global placement
+   * - R8
+     - If six lanes give 30,000 to 45,000 cells, coming nearest 50,000 cells needs seven or eight lanes and
+       nine or ten macros.
+     - serious
+     - The lane count is the sizing parameter, 4 to 8, and the macro count follows it. The floorplan takes up to
+       eight lanes, and extra lanes go to echo first.
+     - first synthesis count in the run records, the floorplan check (lanes plus two macros)
+   * - R9
+     - The cell ceiling of 100,000 lets a netlist of 140,000 logic cells pass the size check.
+     - kept
+     - No change. The ceiling only guards against a runaway synthesis, and the size is set by the lane count
+       against 50,000 placed cells.
+     - first synthesis and first placed counts in the run records
+   * - R10
+     - A stock tree across about 170 um from the corner pin was estimated at 330 to 390 ps of insertion at SS,
+       against the limit of 350 ps.
+     - minor
+     - Flops and clock buffers in LVT, a planned trunk, and clock wires estimated on M5.
+     - the insertion and skew script on the first clock tree
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R11
+     - A reset synchronizer whose output falls asynchronously feeds synchronous clears. When ``cfg_rst_n`` falls
+       just before a ``cfg_clk`` edge, some held address flops clear before the edge and the request flop after
+       it, so the core can capture a request with a corrupted address. A core reset can likewise clear read data
+       that ``cfg_clk`` is capturing.
+     - serious
+     - The raw reset enters the first of two plain flops, so assertion and release are both synchronous, and the
+       held write, address, data and read-data registers belong to no reset.
+     - ``reset_cfg``, ``reset_core``, sign-off items crossings and timing
+   * - R12
+     - A configuration reset between the two halves of a coefficient write clears the staged I half, and the
+       requester, which still holds ``reg_req``, has its Q-half write taken as a new request. The macro is then
+       written with I = 0 and the write is acknowledged.
+     - serious
+     - The staged I half carries a valid bit cleared by ``cfg_rst_n``. A Q-half write without it leaves the macro
+       unchanged and sets ``PORT_STATUS[0]``. A Q-half read is treated alike.
+     - ``reset_cfg``, ``registers``
+   * - R13
+     - Frames at 0 and 11, a pause, then frames at 1000 and 1011. Both errors are known before the pause ends,
+       but the lanes are gated off after frame 11 and can hold only one term, so one update is lost or
+       overwritten.
+     - serious
+     - The terms of frame ``m`` are formed during frame ``m - 1`` from the output of frame ``m - 2``, each lane
+       holds its term until frame ``m`` uses it, the engine holds the error that is not yet used, and the lane
+       clocks stay open until the terms for the next frame have arrived.
+     - ``streams`` (pause with two pending updates)
