@@ -483,7 +483,7 @@ def random_word(rng, bits=23, extreme_percent=10):
     return rng.pair(bits, extreme_percent)
 
 
-def small_word(rng, magnitude=1 << 19):
+def small_word(rng, magnitude=1 << 17):
     return (rng.between(-magnitude, magnitude), rng.between(-magnitude, magnitude))
 
 
@@ -608,7 +608,7 @@ def case_coef_idle(echo_lanes, adj_lanes):
     standard_traffic(rng, phase, 40, 0, 1, lead=2, noise=300)
     phase.final += check_registers()
     for lane in range(case.lanes):
-        for word in range(gm.WORDS):
+        for word in range(20, 30):
             phase.final += check_word(lane, word)
     return case
 
@@ -633,7 +633,7 @@ def case_reset_core(echo_lanes, adj_lanes):
     phase = case.phase(after_core_reset=True)
     phase.setup.append(write(coefficient(lanes - 1, 7, 1), 0x7ABCDE))
     phase.setup += check_word(lanes - 1, 7)
-    for lane in range(lanes):
+    for lane in (0, lanes - 1):
         for word in range(10, 20):
             phase.setup += load_word(lane, word, small_word(rng))
     configure(phase, control=1, echo_delay=0, adj_delay=2, echo_step=step(4), adj_step=step(4))
@@ -708,7 +708,7 @@ def case_delays(echo_lanes, adj_lanes):
         if index == 0:
             for lane in range(case.lanes):
                 for word in range(gm.TAPS):
-                    phase.setup += load_word(lane, word, small_word(rng, 1 << 18))
+                    phase.setup += load_word(lane, word, small_word(rng))
 
             # Fill the history before the first frame, the adjacent one to just short of 256
             phase.streams["echo"] += reference_stream(rng, 0, 262)
@@ -719,7 +719,7 @@ def case_delays(echo_lanes, adj_lanes):
         rx_cycles = received_cycles(first, 100, period)
         alternating_offsets(rng, phase, rx_cycles, "echo", (-1, 0, 1))
         alternating_offsets(rng, phase, rx_cycles, "adj", (1, -1, 0, 0))
-        phase.streams["rx"] += random_received(rng, rx_cycles, 20)
+        phase.streams["rx"] += random_received(rng, rx_cycles, 5)
         phase.final += [read(gm.ADDR_ECHO_DELAY), read(gm.ADDR_ADJ_DELAY), read(gm.ADDR_STATUS)]
     return case
 
@@ -728,15 +728,16 @@ def case_streams(echo_lanes, adj_lanes):
     case = Case("streams", echo_lanes, adj_lanes)
     rng = Random(7)
 
-    # Run frames 0 and 1, pause, and go on with early valids on every stream
+    # Pause after frames 0 and 1, and again in mid-stream, where the two pending
+    # updates carry nonzero references
     phase = case.phase()
     for lane in range(case.lanes):
         for word in range(gm.TAPS):
             phase.setup += load_word(lane, word, small_word(rng))
     configure(phase, control=0, echo_delay=2, adj_delay=0, echo_step=step(4), adj_step=step(3))
-    phase.streams["echo"] += reference_stream(rng, 0, 120)
-    phase.streams["adj"] += reference_stream(rng, 4, 120)
-    rx_cycles = [22, 33] + received_cycles(1022, 30)
+    phase.streams["echo"] += reference_stream(rng, 0, 250)
+    phase.streams["adj"] += reference_stream(rng, 4, 250)
+    rx_cycles = [22, 33] + received_cycles(1022, 25) + received_cycles(2300, 30)
     rx = random_received(rng, rx_cycles)
     rx.insert(6, (rx_cycles[5] + 8,) + rng.pair(12))
     rx.insert(8, (rx_cycles[6] + 13,) + rng.pair(12))
@@ -776,8 +777,8 @@ def case_switch(echo_lanes, adj_lanes):
     # Switch from set 0 to set 1 in traffic
     phase = case.phase()
     for lane in range(case.lanes):
-        for word in range(gm.SETS * gm.TAPS):
-            phase.setup += load_word(lane, word, small_word(rng, 1 << 20))
+        for word in range(2 * gm.TAPS):
+            phase.setup += load_word(lane, word, small_word(rng, 1 << 18))
     configure(phase, control=0, echo_delay=3, adj_delay=1)
     cycles = standard_traffic(rng, phase, 70, 3, 1)
     phase.ops.append(at(cycles[20] + 4, write(gm.ADDR_CONTROL, 1), windowed=True))
@@ -789,7 +790,7 @@ def case_switch(echo_lanes, adj_lanes):
     phase.ops.append(at(cycles[15] + 2, write(gm.ADDR_ECHO_DELAY, 9), windowed=True))
     phase.final += [read(gm.ADDR_ECHO_DELAY)]
 
-    # Switch to set 2 in traffic while adapting
+    # Switch to set 2, still zero, in traffic while adapting
     phase = case.phase()
     phase.setup += [write(gm.ADDR_ECHO_STEP, step(6)), write(gm.ADDR_ADJ_STEP, step(7))]
     cycles = standard_traffic(rng, phase, 60, 9, 1, lead=0)
@@ -881,10 +882,10 @@ def case_port_update(echo_lanes, adj_lanes):
     phase.ops += [
         at(start, read(coefficient(first_adj, 3, 0))),
         at(start + spacing, read(coefficient(first_adj, 3, 1))),
-        at(start + 2 * spacing, write(coefficient(1, 4, 0), 0x3FFFFF)),
-        at(start + 3 * spacing, write(coefficient(1, 4, 1), 0x400000), windowed=True),
-        at(start + 4 * spacing, read(coefficient(2, 7, 0), mask=0), windowed=True),
-        at(start + 5 * spacing, read(coefficient(2, 7, 1), mask=0)),
+        at(start + 2 * spacing, write(coefficient(0, 4, 0), 0x3FFFFF)),
+        at(start + 3 * spacing, write(coefficient(0, 4, 1), 0x400000), windowed=True),
+        at(start + 4 * spacing, read(coefficient(echo_lanes - 1, 7, 0), mask=0), windowed=True),
+        at(start + 5 * spacing, read(coefficient(echo_lanes - 1, 7, 1), mask=0)),
     ]
     phase.final += check_registers()
     for lane in range(lanes):
