@@ -17,9 +17,7 @@ ADDR_COEFFICIENT = 0x400
 SAMPLE_PERIOD = 11
 TAPS = 10
 WORDS = 32
-SETS = 3
 MAX_DELAY = 256
-HISTORY_DEPTH = 257
 DROPPED_MAX = 0xFFFF
 
 STREAMS = ("rx", "echo", "adj")
@@ -93,8 +91,8 @@ class Model:
     def access(self, write, addr, data=0):
         """Perform one register access and return the read data (0 for writes).
 
-        A coefficient access that reaches a macro returns its lane in
-        self.last_macro_lane, so traffic can charge it to a spare slot.
+        A coefficient access that reaches a macro leaves its lane in
+        self.last_macro_lane, so that traffic can charge it to a spare slot.
         """
         self.last_macro_lane = None
         addr &= 0xFFF
