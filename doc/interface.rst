@@ -169,8 +169,8 @@ Where requests meet
      - The access waits for the lane's next spare slot, at most one frame.
    * - A port access to a lane with no frame running, against a received valid in the same cycle
      - The access is made at an edge that no read of the new frame uses, either before the frame's first read or
-       in its spare slot. The frame's result is unchanged. Which of the two happens depends on the cycle and is
-       free.
+       in its spare slot. Which of the two happens depends on the cycle and is free, so a write to a word of the
+       active set is used by that frame or first by the next one.
    * - A reference valid against the ring read of a frame
      - The selected sample follows the read point alone: a reference valid captured at or before the edge that
        captures the received valid counts for that frame, one captured later counts for the next frame.

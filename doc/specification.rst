@@ -129,7 +129,9 @@ tap ``k = m mod 10`` of the set active in frame ``m``. The update uses the outpu
 ``S`` and the enable come from the step register of the lane's reference. The new word is written in the spare
 slot of frame ``m`` and is first used in frame ``m + 1``. No update is written when ``m < 2``, when the step of
 the lane's reference is disabled, or when a register-port access to the same lane takes the spare slot of frame
-``m``. The last case is a dropped update and increments the saturating counter ``DROPPED``.
+``m``. The last case is a dropped update and increments the saturating counter ``DROPPED``. Only an access that
+reaches the macro takes the spare slot (an I-half read, or a Q-half write with a valid staged I half), and an
+update that would not have been written anyway is not counted.
 
 The update of frame ``m`` depends only on frames ``m - 2`` and ``m``, whatever the time between frames. A pause
 in the received stream therefore delays updates but loses none, and the two updates pending across a pause are
@@ -208,7 +210,7 @@ An address that holds nothing reads 0 and ignores writes. Every access is acknow
      - ``ECHO_DELAY``
      - read, write
      - 0
-     - [8:0] bulk delay of the echo reference in samples. A value above 256 is stored as 256.
+     - [8:0] bulk delay of the echo reference in samples. A field value from 257 to 511 is stored as 256.
    * - 0x003
      - ``ADJ_DELAY``
      - read, write
@@ -251,7 +253,8 @@ held on the ``cfg_clk`` side and are reset by ``cfg_rst_n``.
 
 Coefficient word ``10 x set + tap`` holds tap ``tap`` of set ``set``. Words 30 and 31 are stored but never used by
 the filter. A coefficient half reads as the 23-bit part sign-extended to 32 bits, and a write takes bits 22 to 0
-of the data. A lane number at or above ``ECHO_LANES + ADJ_LANES`` holds nothing.
+of the data. A lane number at or above ``ECHO_LANES + ADJ_LANES`` holds nothing: its words read 0 and ignore
+writes, and the staging rules below apply to it as to any coefficient address.
 
 A 46-bit word is accessed as two halves, I first. An I-half write is staged on the ``cfg_clk`` side and
 acknowledged without reaching the macro. The following Q-half write of the same word sends the whole word, so the
