@@ -1,0 +1,425 @@
+// Filter lane
+
+module lane #(
+  parameter int LANE_INDEX = 0
+) (
+  input  logic        clk,
+  input  logic        reset_n,
+  input  logic        scan_en,
+  input  logic        initializing,
+  input  logic [7:0]  init_address,
+  input  logic        frame_start,
+  input  logic [4:0]  frame_first_word,
+  input  logic [3:0]  frame_tap,
+  input  logic [4:0]  frame_base,
+  input  logic        frame_update,
+  input  logic [3:0]  frame_step,
+  input  logic [19:0] shift_in,
+  output logic [19:0] shift_out,
+  output logic [30:0] accumulator_re,
+  output logic [30:0] accumulator_im,
+  output logic [19:0] update_sample,
+  input  logic        term_valid,
+  input  logic [2:0]  term_lane,
+  input  logic [45:0] term,
+  input  logic        coef_request,
+  input  logic        coef_write,
+  input  logic [2:0]  coef_lane,
+  input  logic [4:0]  coef_word,
+  input  logic [45:0] coef_wdata,
+  output logic        coef_done,
+  output logic [45:0] coef_rdata,
+  output logic        update_dropped
+);
+
+  localparam int TAPS = 10;
+  localparam logic [2:0] INDEX = 3'(LANE_INDEX);
+
+  logic clear;
+
+  assign clear = !reset_n || initializing;
+
+  // Frame phase, 1 to 13 after the edges E1 to E13
+  logic [3:0] phase_q;
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      phase_q <= 4'd0;
+    end
+    else if (frame_start) begin
+      phase_q <= 4'd1;
+    end
+    else if (phase_q == 4'd13) begin
+      phase_q <= 4'd0;
+    end
+    else if (phase_q != 4'd0) begin
+      phase_q <= phase_q + 4'd1;
+    end
+  end
+
+  logic read_slot;
+  logic spare_slot;
+  logic idle_slot;
+
+  assign read_slot = phase_q >= 4'd1 && phase_q <= 4'd9;
+  assign spare_slot = phase_q == 4'd10;
+  assign idle_slot = !frame_start && (phase_q == 4'd0 || phase_q >= 4'd11);
+
+  // Port and update arbitration
+  logic port_served_q;
+  logic port_pending;
+  logic port_issue;
+  logic update_issue;
+
+  assign port_pending = coef_request && coef_lane == INDEX && !port_served_q;
+  assign port_issue = port_pending && (spare_slot || idle_slot);
+  assign update_issue = spare_slot && frame_update && !port_pending;
+  assign update_dropped = spare_slot && frame_update && port_pending;
+
+  // The request stays high for a few cycles after coef_done, so the lane serves it once and waits for it to
+  // fall before it takes another.
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      port_served_q <= 1'b0;
+    end
+    else if (port_issue) begin
+      port_served_q <= 1'b1;
+    end
+    else if (!coef_request) begin
+      port_served_q <= 1'b0;
+    end
+  end
+
+  // Port access steps: pins, macro edge, read capture
+  logic port_issued_q;
+  logic port_capture_q;
+  logic done_q;
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      port_issued_q <= 1'b0;
+      port_capture_q <= 1'b0;
+      done_q <= 1'b0;
+    end
+    else begin
+      port_issued_q <= port_issue;
+      port_capture_q <= port_issued_q;
+      done_q <= port_capture_q;
+    end
+  end
+
+  // Macro control pins
+  logic       chip_enable_q;
+  logic       write_enable_q;
+  logic [4:0] address_q;
+  logic [3:0] tap_q;
+  logic [4:0] next_address;
+  logic [3:0] next_tap;
+
+  assign next_tap = tap_q == 4'd9 ? 4'd0 : tap_q + 4'd1;
+  assign next_address = tap_q == 4'd9 ? frame_base : address_q + 5'd1;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      chip_enable_q <= 1'b0;
+      write_enable_q <= 1'b0;
+    end
+    else if (initializing) begin
+      chip_enable_q <= init_address[7:5] == 3'd0;
+      write_enable_q <= 1'b1;
+    end
+    else if (frame_start || read_slot) begin
+      chip_enable_q <= 1'b1;
+      write_enable_q <= 1'b0;
+    end
+    else if (port_issue) begin
+      chip_enable_q <= 1'b1;
+      write_enable_q <= coef_write;
+    end
+    else if (update_issue) begin
+      chip_enable_q <= 1'b1;
+      write_enable_q <= 1'b1;
+    end
+    else begin
+      chip_enable_q <= 1'b0;
+      write_enable_q <= 1'b0;
+    end
+  end
+
+  // The address wraps from tap 9 to tap 0, so after the tenth read it points at the first word again, which is
+  // the word the update writes back.
+  always_ff @(posedge clk) begin
+    if (initializing) begin
+      address_q <= init_address[4:0];
+    end
+    else if (frame_start) begin
+      address_q <= frame_first_word;
+      tap_q <= frame_tap;
+    end
+    else if (read_slot) begin
+      address_q <= next_address;
+      tap_q <= next_tap;
+    end
+    else if (port_issue) begin
+      address_q <= coef_word;
+    end
+    else if (update_issue) begin
+      address_q <= next_address;
+    end
+  end
+
+  // Clock gates
+  logic pipeline_clk;
+  logic delay_clk;
+  logic term_arrival;
+  logic pipeline_enable;
+  logic delay_enable;
+
+  assign term_arrival = term_valid && term_lane == INDEX;
+  assign pipeline_enable = clear || phase_q != 4'd0 || port_issue || port_capture_q || term_arrival;
+  assign delay_enable = clear || frame_start;
+
+  clock_gate u_pipeline_gate (
+    .clk         (clk),
+    .enable      (pipeline_enable),
+    .test_enable (scan_en),
+    .gated_clk   (pipeline_clk)
+  );
+
+  clock_gate u_delay_gate (
+    .clk         (clk),
+    .enable      (delay_enable),
+    .test_enable (scan_en),
+    .gated_clk   (delay_clk)
+  );
+
+  // Delay-line segment, one shift a frame
+  logic [19:0] delay_line_q [0:TAPS-1];
+
+  always_ff @(posedge delay_clk) begin
+    for (int tap = 0; tap < TAPS; tap++) begin
+      if (clear) begin
+        delay_line_q[tap] <= 20'd0;
+      end
+      else if (tap == 0) begin
+        delay_line_q[tap] <= shift_in;
+      end
+      else begin
+        delay_line_q[tap] <= delay_line_q[tap - 1];
+      end
+    end
+  end
+
+  assign shift_out = delay_line_q[TAPS - 1];
+
+  // Coefficient macro
+  logic [45:0] write_data_q;
+  logic [45:0] read_word;
+
+  coefficient_ram u_coefficient_ram (
+    .clk          (clk),
+    .chip_enable  (chip_enable_q),
+    .write_enable (write_enable_q),
+    .address      (address_q),
+    .write_data   (write_data_q),
+    .read_data    (read_word)
+  );
+
+  // Tap select, decoded a cycle ahead of the reference register
+  logic [TAPS-1:0] select_q;
+
+  always_ff @(posedge pipeline_clk) begin
+    if (clear || phase_q == 4'd0 || phase_q > 4'd10) begin
+      select_q <= '0;
+    end
+    else begin
+      select_q <= TAPS'(1) << tap_q;
+    end
+  end
+
+  logic [19:0] selected_sample;
+
+  always_comb begin
+    selected_sample = 20'd0;
+    for (int tap = 0; tap < TAPS; tap++) begin
+      selected_sample = selected_sample | (delay_line_q[tap] & {20{select_q[tap]}});
+    end
+  end
+
+  // Coefficient and reference registers
+  logic [45:0] coefficient_q;
+  logic [19:0] reference_q;
+
+  always_ff @(posedge pipeline_clk) begin
+    coefficient_q <= read_word;
+    reference_q <= selected_sample;
+  end
+
+  // Complex product of the upper 16 bits of each part and the reference
+  logic signed [15:0] coefficient_re;
+  logic signed [15:0] coefficient_im;
+  logic signed [9:0]  reference_re;
+  logic signed [9:0]  reference_im;
+  logic signed [26:0] product_re;
+  logic signed [26:0] product_im;
+
+  assign coefficient_re = coefficient_q[45:30];
+  assign coefficient_im = coefficient_q[22:7];
+  assign reference_re = reference_q[19:10];
+  assign reference_im = reference_q[9:0];
+  assign product_re = coefficient_re * reference_re - coefficient_im * reference_im;
+  assign product_im = coefficient_re * reference_im + coefficient_im * reference_re;
+
+  logic signed [26:0] product_re_q;
+  logic signed [26:0] product_im_q;
+
+  always_ff @(posedge pipeline_clk) begin
+    product_re_q <= product_re;
+    product_im_q <= product_im;
+  end
+
+  // Accumulate, cleared by the first product at E5
+  logic signed [30:0] accumulator_re_q;
+  logic signed [30:0] accumulator_im_q;
+  logic               first_product;
+
+  assign first_product = phase_q == 4'd4;
+
+  always_ff @(posedge pipeline_clk) begin
+    if (first_product) begin
+      accumulator_re_q <= 31'(product_re_q);
+      accumulator_im_q <= 31'(product_im_q);
+    end
+    else begin
+      accumulator_re_q <= accumulator_re_q + 31'(product_re_q);
+      accumulator_im_q <= accumulator_im_q + 31'(product_im_q);
+    end
+  end
+
+  assign accumulator_re = accumulator_re_q;
+  assign accumulator_im = accumulator_im_q;
+
+  // Capture the word of the updated tap, read first in the frame
+  logic [45:0] captured_word_q;
+
+  always_ff @(posedge pipeline_clk) begin
+    if (phase_q == 4'd3) begin
+      captured_word_q <= coefficient_q;
+    end
+  end
+
+  // Keep the slot-2 samples of this frame and the previous one
+  logic [19:0] sample_current_q;
+  logic [19:0] sample_previous_q;
+
+  always_ff @(posedge pipeline_clk) begin
+    if (phase_q == 4'd5) begin
+      sample_previous_q <= sample_current_q;
+      sample_current_q <= reference_q;
+    end
+  end
+
+  assign update_sample = sample_previous_q;
+
+  // Update term from the engine
+  logic [45:0] term_q;
+
+  always_ff @(posedge pipeline_clk) begin
+    if (term_arrival) begin
+      term_q <= term;
+    end
+  end
+
+  // Step and add. With h = (2 g) >> S, the rounded sum C + floor((g + 2^(S-1)) / 2^S) equals (2 C + 1 + h) >> 1
+  // for every S from 0 to 15, so the rounding costs no second carry chain.
+  logic signed [22:0] captured_re;
+  logic signed [22:0] captured_im;
+  logic signed [23:0] half_term_re;
+  logic signed [23:0] half_term_im;
+  logic signed [23:0] sum_re;
+  logic signed [23:0] sum_im;
+  logic [22:0]        updated_re;
+  logic [22:0]        updated_im;
+
+  assign captured_re = captured_word_q[45:23];
+  assign captured_im = captured_word_q[22:0];
+  assign half_term_re = $signed({term_q[45:23], 1'b0}) >>> frame_step;
+  assign half_term_im = $signed({term_q[22:0], 1'b0}) >>> frame_step;
+  assign sum_re = 24'(($signed({captured_re, 1'b1}) + 25'(half_term_re)) >>> 1);
+  assign sum_im = 24'(($signed({captured_im, 1'b1}) + 25'(half_term_im)) >>> 1);
+
+  // Saturate to 23 bits
+  assign updated_re = sum_re[23] == sum_re[22] ? sum_re[22:0] : {sum_re[23], {22{!sum_re[23]}}};
+  assign updated_im = sum_im[23] == sum_im[22] ? sum_im[22:0] : {sum_im[23], {22{!sum_im[23]}}};
+
+  // Write data register at the macro pins
+  always_ff @(posedge pipeline_clk) begin
+    if (clear) begin
+      write_data_q <= 46'd0;
+    end
+    else if (port_issue) begin
+      write_data_q <= coef_wdata;
+    end
+    else if (update_issue) begin
+      write_data_q <= {updated_re, updated_im};
+    end
+  end
+
+  assign coef_done = done_q;
+  assign coef_rdata = coefficient_q;
+
+  // Timing checks
+  logic       captured_this_frame_q;
+  logic [4:0] first_word_q;
+  logic       term_pending_q;
+
+  always_ff @(posedge clk) begin
+    if (clear) begin
+      captured_this_frame_q <= 1'b0;
+      term_pending_q <= 1'b0;
+    end
+    else begin
+      if (frame_start) begin
+        captured_this_frame_q <= 1'b0;
+        first_word_q <= frame_first_word;
+      end
+      else if (phase_q == 4'd3) begin
+        captured_this_frame_q <= 1'b1;
+      end
+      if (term_arrival) begin
+        term_pending_q <= 1'b1;
+      end
+      else if (spare_slot) begin
+        term_pending_q <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!clear) begin
+      // A captured word is written back in the frame that captured it, to its own address
+      if (update_issue) begin
+        assert (captured_this_frame_q && next_address == first_word_q);
+      end
+
+      // The term of the frame has arrived before the write, and no term is overwritten before its use
+      if (update_issue) begin
+        assert (term_pending_q);
+      end
+      if (term_arrival) begin
+        assert (!term_pending_q);
+      end
+
+      // Frames are at least 11 cycles apart
+      if (frame_start) begin
+        assert (phase_q == 4'd0 || phase_q >= 4'd11);
+      end
+
+      // A port read capture never meets a coefficient read of a frame
+      if (port_capture_q) begin
+        assert (phase_q < 4'd2 || phase_q > 4'd11);
+      end
+    end
+  end
+
+endmodule
