@@ -1,0 +1,135 @@
+// Reset trials on the register port
+
+// Read ID until the request count has the wanted parity
+task automatic match_parity(input int parity);
+  if (requests_raised % 2 != parity)
+    register_check(ADDR_ID, id_value, '1, "parity read of ID");
+endtask
+
+// Pulse rst_n while a register write is in its handshake
+task automatic core_reset_trial(input int trial);
+  logic [31:0] value;
+  logic [31:0] ignored;
+  logic [31:0] expected;
+  value = 32'h0A0 + 32'(trial);
+  match_parity(trial % 2);
+  $display("bench: core reset in mid-handshake, trial %0d, after %0d requests", trial, requests_raised);
+  fork
+    port_access(1'b1, ADDR_ECHO_DELAY, value, ignored);
+    begin
+      wait (reg_req === 1'b1);
+      case (trial / 2)
+        0: #2.0;
+        1: begin
+          @(posedge cfg_clk);
+          repeat (3 + trial) @(posedge clk);
+        end
+        default: wait (reg_ack === 1'b1);
+      endcase
+      @(negedge clk);
+      pulse_core_reset(9 + trial);
+    end
+  join
+
+  // Expect the write to be lost only when its acknowledge came before the reset ended
+  expected = ack_edge < release_edge ? 32'h0 : value;
+  if (ack_edge < release_edge)
+    $display("bench: trial %0d acknowledged before the reset ended, write lost", trial);
+  else
+    $display("bench: trial %0d acknowledged after initialization, write made again", trial);
+  register_check(ADDR_ECHO_DELAY, expected, '1, $sformatf("core reset trial %0d, ECHO_DELAY", trial));
+  register_check(ADDR_CONTROL, 32'h0, '1, $sformatf("core reset trial %0d, CONTROL", trial));
+  register_check(ADDR_ADJ_DELAY, 32'h0, '1, $sformatf("core reset trial %0d, ADJ_DELAY", trial));
+  register_check(ADDR_ECHO_STEP, 32'h0, '1, $sformatf("core reset trial %0d, ECHO_STEP", trial));
+  register_check(ADDR_ADJ_STEP, 32'h0, '1, $sformatf("core reset trial %0d, ADJ_STEP", trial));
+  register_check(ADDR_STATUS, 32'h0, '1, $sformatf("core reset trial %0d, STATUS", trial));
+  register_check(ADDR_DROPPED, 32'h0, '1, $sformatf("core reset trial %0d, DROPPED", trial));
+  register_check(coefficient_address(trial % 4, trial, 0), 32'h0, '1,
+                 $sformatf("core reset trial %0d, coefficient", trial));
+endtask
+
+// Pulse cfg_rst_n while a register write is in its handshake
+task automatic config_reset_trial(input int trial);
+  logic [31:0] value;
+  logic [31:0] ignored;
+  value = 32'h0B0 + 32'(trial);
+  match_parity(trial % 2);
+  $display("bench: configuration reset in mid-handshake, trial %0d, after %0d requests", trial, requests_raised);
+  fork
+    port_access(1'b1, ADDR_ADJ_DELAY, value, ignored);
+    begin
+      wait (reg_req === 1'b1);
+      case (trial / 2)
+        0: #2.0;
+        1: begin
+          @(posedge cfg_clk);
+          #13.0;
+        end
+        default: begin
+          wait (reg_ack === 1'b1);
+          #1.0;
+        end
+      endcase
+      pulse_config_reset(1'b0);
+    end
+  join
+
+  // Expect the write to stand, made once or run again after the reset
+  register_check(ADDR_ADJ_DELAY, value, '1, $sformatf("configuration reset trial %0d, ADJ_DELAY", trial));
+  register_check(ADDR_PORT_STATUS, 32'h0, '1, $sformatf("configuration reset trial %0d, PORT_STATUS", trial));
+endtask
+
+// Pulse cfg_rst_n while the Q half of a coefficient write is in its handshake
+task automatic coefficient_reset_trial(input int trial);
+  logic [22:0] old_i;
+  logic [22:0] old_q;
+  logic [22:0] new_i;
+  logic [22:0] new_q;
+  logic [22:0] part_i;
+  logic [22:0] part_q;
+  logic [31:0] status;
+  logic [31:0] ignored;
+  bit word_new;
+  bit word_old;
+  match_parity(trial % 2);
+  $display("bench: configuration reset in a Q-half write, trial %0d, after %0d requests", trial, requests_raised);
+  coefficient_read(trial, 31, old_i, old_q);
+  new_i = ~old_i;
+  new_q = old_q ^ 23'h2AAAAA;
+  register_write(coefficient_address(trial, 31, 0), {9'h0, new_i});
+  fork
+    port_access(1'b1, coefficient_address(trial, 31, 1), {9'h1FF, new_q}, ignored);
+    begin
+      wait (reg_req === 1'b1);
+      if (trial == 0) begin
+        #2.0;
+      end else begin
+        @(posedge cfg_clk);
+        #13.0;
+      end
+      pulse_config_reset(1'b0);
+    end
+  join
+  coefficient_read(trial, 31, part_i, part_q);
+  port_access(1'b0, ADDR_PORT_STATUS, $urandom, status);
+
+  // Expect the new word with or without the half-order error, or the old word with it
+  word_new = part_i == new_i && part_q == new_q;
+  word_old = part_i == old_i && part_q == old_q;
+  if (!(word_new || (word_old && status[0])) || status[31:1] != 0)
+    bench_fail($sformatf("coefficient reset trial %0d: word %06h %06h and PORT_STATUS %08h, old %06h %06h, new %06h %06h",
+                         trial, part_i, part_q, status, old_i, old_q, new_i, new_q));
+  register_write(ADDR_PORT_STATUS, 32'h1);
+endtask
+
+task automatic run_reset_trials();
+  if (test_name == "reset_core")
+    for (int trial = 0; trial < 6; trial++)
+      core_reset_trial(trial);
+  if (test_name == "reset_cfg") begin
+    for (int trial = 0; trial < 6; trial++)
+      config_reset_trial(trial);
+    for (int trial = 0; trial < 2; trial++)
+      coefficient_reset_trial(trial);
+  end
+endtask
