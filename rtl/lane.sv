@@ -301,9 +301,12 @@ module lane #(
 
   // Capture the word of the updated tap, read first in the frame
   logic [45:0] captured_word_q;
+  logic        capture_word;
+
+  assign capture_word = phase_q == 4'd3;
 
   always_ff @(posedge pipeline_clk) begin
-    if (phase_q == 4'd3) begin
+    if (capture_word) begin
       captured_word_q <= coefficient_q;
     end
   end
@@ -372,18 +375,21 @@ module lane #(
   logic       captured_this_frame_q;
   logic [4:0] first_word_q;
   logic       term_pending_q;
+  logic       update_issued_q;
 
   always_ff @(posedge clk) begin
     if (clear) begin
       captured_this_frame_q <= 1'b0;
       term_pending_q <= 1'b0;
+      update_issued_q <= 1'b0;
     end
     else begin
+      update_issued_q <= update_issue;
       if (frame_start) begin
         captured_this_frame_q <= 1'b0;
         first_word_q <= frame_first_word;
       end
-      else if (phase_q == 4'd3) begin
+      else if (capture_word) begin
         captured_this_frame_q <= 1'b1;
       end
       if (term_arrival) begin
@@ -398,8 +404,8 @@ module lane #(
   always_ff @(posedge clk) begin
     if (!clear) begin
       // A captured word is written back in the frame that captured it, to its own address
-      if (update_issue) begin
-        assert (captured_this_frame_q && next_address == first_word_q);
+      if (update_issued_q) begin
+        assert (captured_this_frame_q && chip_enable_q && write_enable_q && address_q == first_word_q);
       end
 
       // The term of the frame has arrived before the write, and no term is overwritten before its use
