@@ -1,0 +1,20 @@
+# Global placement
+
+source $::env(FLOW_DIR)/lib/flow.tcl
+source $::env(FLOW_DIR)/lib/slice.tcl
+flow_load 4_slice
+flow_read_sdc
+
+# Drop the netlist's buffers, which repair rebuilds from placement
+remove_buffers
+
+global_placement -timing_driven -density $block_place_density \
+  -pad_left $block_place_padding -pad_right $block_place_padding
+
+slice_keep_masters
+estimate_parasitics -placement
+flow_check_constraints
+report_design_area
+report_worst_slack -max
+report_tns
+flow_write 5_place

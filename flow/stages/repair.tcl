@@ -1,0 +1,39 @@
+# Timing repair and detailed placement
+
+source $::env(FLOW_DIR)/lib/flow.tcl
+source $::env(FLOW_DIR)/lib/slice.tcl
+flow_load 5_place
+flow_read_sdc
+estimate_parasitics -placement
+
+# Slew, capacitance and fanout, then setup at SS and hold at FF
+repair_design
+slice_keep_masters
+repair_timing -setup -setup_margin $block_setup_margin -repair_tns 100
+slice_keep_masters
+repair_timing -hold -hold_margin $block_hold_margin
+slice_keep_masters
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+if {![slice_check]} {
+  flow_fail "slice columns moved"
+}
+
+estimate_parasitics -placement
+flow_check_constraints
+set report $flow_out/6_timing.rpt
+report_design_area > $report
+foreach corner {ss ff} {
+  puts ">>> corner $corner"
+  report_worst_slack -max -corner $corner >> $report
+  report_worst_slack -min -corner $corner >> $report
+  report_tns -corner $corner >> $report
+}
+report_checks -corner ss -path_delay max -group_path_count 10 -format end >> $report
+report_checks -corner ff -path_delay min -group_path_count 10 -format end >> $report
+report_checks -corner ss -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1 >> $report
+report_checks -corner ff -path_delay min -group_path_count 3 -digits 1 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+flow_write 6_repair
