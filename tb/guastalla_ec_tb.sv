@@ -23,7 +23,7 @@ module guastalla_ec_tb;
   // cycles from its nominal cycle, so the request may start at most 60 cycles late.
   localparam int LATE_LIMIT = 60;
 
-  // Outputs of a core reset may still appear up to this many edges after the edge that first sees rst_n low.
+  // Outputs already in the pipeline may still appear this many edges after rst_n falls, until its synchronizer acts.
   localparam int RESET_SETTLE = 4;
 
   // Configuration-side acknowledges already in flight when rst_n falls may still rise for this long.
@@ -162,6 +162,7 @@ module guastalla_ec_tb;
   longint ack_edge = -1;
   logic [31:0] id_value = '0;
   longint raise_edge = 0;
+  longint registered_edge = 0;
   longint access_edges = 0;
   longint access_edges_max = 0;
 
@@ -399,6 +400,8 @@ module guastalla_ec_tb;
     reg_req = 1'b1;
     read_pending = !write;
     raise_edge = edge_count;
+    @(posedge cfg_clk);
+    registered_edge = edge_count;
 
     // Wait for the acknowledge
     waited = 0;
@@ -578,6 +581,22 @@ module guastalla_ec_tb;
     return operation.addr[0] == (operation.op == OP_WRITE);
   endfunction
 
+  // Report where the port register took the request against the nearest received valid
+  function automatic void report_request_offset(int phase, int index);
+    longint registered;
+    longint nearest;
+    registered = registered_edge - origin;
+    nearest = -1;
+    foreach (stream_records[STREAM_RX][record]) begin
+      longint cycle;
+      cycle = stream_records[STREAM_RX][record].cycle;
+      if (nearest < 0 || (cycle - registered) ** 2 < (nearest - registered) ** 2)
+        nearest = cycle;
+    end
+    $display("bench: phase %0d operation %0d registered at cycle %0d, %0d cycles from the received valid at %0d",
+             phase, index, registered, registered - nearest, nearest);
+  endfunction
+
   // Start each traffic operation at the first cfg_clk negedge after its cycle
   task automatic run_traffic_ops(input int phase);
     foreach (traffic_ops[index]) begin
@@ -608,6 +627,8 @@ module guastalla_ec_tb;
       if (reaches_core(operation) && raise_edge > target + LATE_LIMIT)
         bench_fail($sformatf("phase %0d operation %0d for cycle %0d was only requested at cycle %0d", phase, index,
                              operation.cycle, raise_edge - origin));
+      if (reaches_core(operation))
+        report_request_offset(phase, index);
     end
   endtask
 
@@ -686,8 +707,8 @@ module guastalla_ec_tb;
   // Watchdog
 
   initial begin
-    #5ms;
-    bench_fail("watchdog: the run did not finish within 5 ms of simulated time");
+    #1ms;
+    bench_fail("watchdog: the run did not finish within 1 ms of simulated time");
     $finish;
   end
 
@@ -704,8 +725,10 @@ module guastalla_ec_tb;
     if (failures > 0)
       $finish;
 
-    // Release the resets, in either order
-    #40.0;
+    // Release the resets, in either order, with random valids until shortly before initialization ends
+    junk_from = RESET_SETTLE;
+    junk_until = longint'(2) ** 62;
+    #100.0;
     if (test_name.len() % 2 == 0) begin
       cfg_rst_n = 1'b1;
       #7.3;
@@ -717,6 +740,7 @@ module guastalla_ec_tb;
     end
     @(negedge clk);
     release_edge = edge_count;
+    junk_until = release_edge + INIT_CYCLES - 56;
     repeat (RESET_SETTLE) @(negedge clk);
     monitors_on = 1'b1;
     @(negedge cfg_clk);
