@@ -175,8 +175,8 @@ module input_stage (
     end
   end
 
-  // Terms for frame m + 1 are formed from E9 of frame m, so only when m is at least 1
-  assign engine_start = frame_age_q[7] && frame_terms_q;
+  // Terms for frame m + 1 are formed from E8 of frame m, so only when m is at least 1
+  assign engine_start = frame_age_q[6] && frame_terms_q;
   assign received_load = frame_age_q[6];
   assign sum_ready = frame_age_q[13];
 

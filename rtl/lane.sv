@@ -246,36 +246,131 @@ module lane #(
     end
   end
 
-  // Coefficient and reference registers
-  logic [45:0] coefficient_q;
-  logic [19:0] reference_q;
+  // Radix-8 Booth digits of a 10-bit sample, four digits of {negative, four, three, two, one}
+  function automatic logic [19:0] booth_digits(input logic [9:0] sample);
+    logic [12:0] extended;
+    logic [3:0]  bits;
+    logic [19:0] digits;
+
+    extended = {sample[9], sample[9], sample, 1'b0};
+    for (int digit = 0; digit < 4; digit++) begin
+      bits = extended[3 * digit +: 4];
+      digits[5 * digit +: 5] = {bits[3],
+                                bits == 4'b0111 || bits == 4'b1000,
+                                bits == 4'b0101 || bits == 4'b0110 || bits == 4'b1001 || bits == 4'b1010,
+                                bits == 4'b0011 || bits == 4'b0100 || bits == 4'b1011 || bits == 4'b1100,
+                                bits == 4'b0001 || bits == 4'b0010 || bits == 4'b1101 || bits == 4'b1110};
+    end
+    return digits;
+  endfunction
+
+  // One partial-product row. The row is inverted for a negative digit (the +1 goes into the correction row) and
+  // its sign bit is inverted, so no sign extension is needed.
+  function automatic logic [26:0] booth_row(input logic [15:0] multiplicand, input logic [17:0] triple,
+                                            input logic [4:0] digit, input logic negate, input int position);
+    logic [18:0] multiple;
+    logic [18:0] signed_multiple;
+    logic        negative;
+
+    negative = digit[4] ^ negate;
+    multiple = ({19{digit[0]}} & 19'($signed(multiplicand)))
+             | ({19{digit[1]}} & (19'($signed(multiplicand)) << 1))
+             | ({19{digit[2]}} & 19'($signed(triple)))
+             | ({19{digit[3]}} & (19'($signed(multiplicand)) << 2));
+    signed_multiple = multiple ^ {19{negative}};
+    return 27'({!signed_multiple[18], signed_multiple[17:0]}) << (3 * position);
+  endfunction
+
+  // The +1 of every negative row and the sign-extension constant, as one row
+  function automatic logic [26:0] booth_correction(input logic [19:0] first_digits, input logic [19:0] second_digits,
+                                                   input logic negate_second);
+    logic [26:0] constant;
+    logic [26:0] first_ones;
+    logic [26:0] second_ones;
+
+    constant = '0;
+    first_ones = '0;
+    second_ones = '0;
+    for (int digit = 0; digit < 4; digit++) begin
+      constant = constant - (27'd2 << (18 + 3 * digit));
+      first_ones[3 * digit] = first_digits[5 * digit + 4];
+      second_ones[3 * digit] = second_digits[5 * digit + 4] ^ negate_second;
+    end
+    return constant + first_ones + second_ones;
+  endfunction
+
+  function automatic logic [53:0] carry_save(input logic [26:0] first, input logic [26:0] second,
+                                             input logic [26:0] third);
+    return {first ^ second ^ third, ((first & second) | (first & third) | (second & third)) << 1};
+  endfunction
+
+  // Nine rows in four levels of 3:2 compression and one carry-propagate adder
+  function automatic logic [26:0] sum_rows(input logic [26:0] rows [9]);
+    logic [53:0] level1_a;
+    logic [53:0] level1_b;
+    logic [53:0] level1_c;
+    logic [53:0] level2_a;
+    logic [53:0] level2_b;
+    logic [53:0] level3;
+    logic [53:0] level4;
+
+    level1_a = carry_save(rows[0], rows[1], rows[2]);
+    level1_b = carry_save(rows[3], rows[4], rows[5]);
+    level1_c = carry_save(rows[6], rows[7], rows[8]);
+    level2_a = carry_save(level1_a[53:27], level1_a[26:0], level1_b[53:27]);
+    level2_b = carry_save(level1_b[26:0], level1_c[53:27], level1_c[26:0]);
+    level3 = carry_save(level2_a[53:27], level2_a[26:0], level2_b[53:27]);
+    level4 = carry_save(level3[53:27], level3[26:0], level2_b[26:0]);
+    return level4[53:27] + level4[26:0];
+  endfunction
+
+  // Coefficient registers: the upper 16 bits of each part and their triples for the radix-8 rows. The triples
+  // are added behind the macro access, where the cycle has room.
+  logic [15:0] read_re;
+  logic [15:0] read_im;
+  logic [31:0] coefficient_q;
+  logic [17:0] triple_re_q;
+  logic [17:0] triple_im_q;
+
+  assign read_re = read_word[45:30];
+  assign read_im = read_word[22:7];
 
   always_ff @(posedge pipeline_clk) begin
-    coefficient_q <= read_word;
-    reference_q <= selected_sample;
+    coefficient_q <= {read_re, read_im};
+    triple_re_q <= 18'($signed(read_re)) + (18'($signed(read_re)) << 1);
+    triple_im_q <= 18'($signed(read_im)) + (18'($signed(read_im)) << 1);
   end
 
-  // Complex product of the upper 16 bits of each part and the reference
-  logic signed [15:0] coefficient_re;
-  logic signed [15:0] coefficient_im;
-  logic signed [9:0]  reference_re;
-  logic signed [9:0]  reference_im;
-  logic signed [26:0] product_re;
-  logic signed [26:0] product_im;
+  // Reference register, held as Booth digits
+  logic [19:0] digits_re_q;
+  logic [19:0] digits_im_q;
 
-  assign coefficient_re = coefficient_q[45:30];
-  assign coefficient_im = coefficient_q[22:7];
-  assign reference_re = reference_q[19:10];
-  assign reference_im = reference_q[9:0];
-  assign product_re = coefficient_re * reference_re - coefficient_im * reference_im;
-  assign product_im = coefficient_re * reference_im + coefficient_im * reference_re;
+  always_ff @(posedge pipeline_clk) begin
+    digits_re_q <= booth_digits(selected_sample[19:10]);
+    digits_im_q <= booth_digits(selected_sample[9:0]);
+  end
+
+  // Complex product: p_re = c_re u_re - c_im u_im and p_im = c_re u_im + c_im u_re
+  logic [26:0] rows_re [9];
+  logic [26:0] rows_im [9];
+
+  always_comb begin
+    for (int digit = 0; digit < 4; digit++) begin
+      rows_re[digit] = booth_row(coefficient_q[31:16], triple_re_q, digits_re_q[5 * digit +: 5], 1'b0, digit);
+      rows_re[4 + digit] = booth_row(coefficient_q[15:0], triple_im_q, digits_im_q[5 * digit +: 5], 1'b1, digit);
+      rows_im[digit] = booth_row(coefficient_q[31:16], triple_re_q, digits_im_q[5 * digit +: 5], 1'b0, digit);
+      rows_im[4 + digit] = booth_row(coefficient_q[15:0], triple_im_q, digits_re_q[5 * digit +: 5], 1'b0, digit);
+    end
+    rows_re[8] = booth_correction(digits_re_q, digits_im_q, 1'b1);
+    rows_im[8] = booth_correction(digits_im_q, digits_re_q, 1'b0);
+  end
 
   logic signed [26:0] product_re_q;
   logic signed [26:0] product_im_q;
 
   always_ff @(posedge pipeline_clk) begin
-    product_re_q <= product_re;
-    product_im_q <= product_im;
+    product_re_q <= sum_rows(rows_re);
+    product_im_q <= sum_rows(rows_im);
   end
 
   // Accumulate, cleared by the first product at E5
@@ -299,15 +394,16 @@ module lane #(
   assign accumulator_re = accumulator_re_q;
   assign accumulator_im = accumulator_im_q;
 
-  // Capture the word of the updated tap, read first in the frame
+  // Capture the word of the updated tap, read first in the frame. The same register takes a port read, which
+  // never falls between E3 and the update write.
   logic [45:0] captured_word_q;
   logic        capture_word;
 
-  assign capture_word = phase_q == 4'd3;
+  assign capture_word = phase_q == 4'd2;
 
   always_ff @(posedge pipeline_clk) begin
-    if (capture_word) begin
-      captured_word_q <= coefficient_q;
+    if (capture_word || port_capture_q) begin
+      captured_word_q <= read_word;
     end
   end
 
@@ -316,9 +412,9 @@ module lane #(
   logic [19:0] sample_previous_q;
 
   always_ff @(posedge pipeline_clk) begin
-    if (phase_q == 4'd5) begin
+    if (phase_q == 4'd4) begin
       sample_previous_q <= sample_current_q;
-      sample_current_q <= reference_q;
+      sample_current_q <= selected_sample;
     end
   end
 
@@ -369,7 +465,7 @@ module lane #(
   end
 
   assign coef_done = done_q;
-  assign coef_rdata = coefficient_q;
+  assign coef_rdata = captured_word_q;
 
   // Timing checks
   logic       captured_this_frame_q;
@@ -421,9 +517,9 @@ module lane #(
         assert (phase_q == 4'd0 || phase_q >= 4'd11);
       end
 
-      // A port read capture never meets a coefficient read of a frame
+      // A port read capture never meets the capture of the updated word
       if (port_capture_q) begin
-        assert (phase_q < 4'd2 || phase_q > 4'd11);
+        assert (!capture_word && (phase_q < 4'd2 || phase_q > 4'd10));
       end
     end
   end

@@ -71,30 +71,48 @@ module update_engine #(
     end
   end
 
-  // Complex product g = e x conj(x)
+  // Products e x conj(x), one cycle for the four 12x10 products and one for their sums
   logic signed [9:0]  sample_re;
   logic signed [9:0]  sample_im;
-  logic signed [22:0] gradient_re;
-  logic signed [22:0] gradient_im;
+  logic signed [21:0] product_re_re_q;
+  logic signed [21:0] product_im_im_q;
+  logic signed [21:0] product_im_re_q;
+  logic signed [21:0] product_re_im_q;
+  logic [2:0]         product_lane_q;
+  logic               product_valid_q;
 
   assign sample_re = sample_q[19:10];
   assign sample_im = sample_q[9:0];
-  assign gradient_re = error_re_q * sample_re + error_im_q * sample_im;
-  assign gradient_im = error_im_q * sample_re - error_re_q * sample_im;
+
+  always_ff @(posedge clk) begin
+    if (sample_valid_q) begin
+      product_re_re_q <= error_re_q * sample_re;
+      product_im_im_q <= error_im_q * sample_im;
+      product_im_re_q <= error_im_q * sample_re;
+      product_re_im_q <= error_re_q * sample_im;
+      product_lane_q <= sample_lane_q;
+    end
+  end
 
   logic [45:0] gradient_q;
   logic [2:0]  gradient_lane_q;
   logic        gradient_valid_q;
+  logic signed [22:0] gradient_re;
+  logic signed [22:0] gradient_im;
+
+  assign gradient_re = 23'(product_re_re_q) + 23'(product_im_im_q);
+  assign gradient_im = 23'(product_im_re_q) - 23'(product_re_im_q);
 
   always_ff @(posedge clk) begin
-    if (sample_valid_q) begin
+    if (product_valid_q) begin
       gradient_q <= {gradient_re, gradient_im};
-      gradient_lane_q <= sample_lane_q;
+      gradient_lane_q <= product_lane_q;
     end
   end
 
   // Repeater toward the lanes. It costs no latency because lane 0 receives at E12 and the last lane at E8 of the
-  // next frame, inside the window between the old term's use at E11 and the new term's use at E10.
+  // next frame, inside the window between the old term's use at E11 and the new term's use at E10. The pass
+  // starts at E8, when y(m - 1) has just reached error_q in back-to-back traffic.
   logic [45:0] term_q;
   logic [2:0]  term_lane_q;
   logic        term_valid_q;
@@ -109,12 +127,14 @@ module update_engine #(
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       sample_valid_q <= 1'b0;
+      product_valid_q <= 1'b0;
       gradient_valid_q <= 1'b0;
       term_valid_q <= 1'b0;
     end
     else begin
       sample_valid_q <= selecting;
-      gradient_valid_q <= sample_valid_q;
+      product_valid_q <= sample_valid_q;
+      gradient_valid_q <= product_valid_q;
       term_valid_q <= gradient_valid_q;
     end
   end
