@@ -305,7 +305,7 @@ module lane #(
   endfunction
 
   // Nine rows in four levels of 3:2 compression and one carry-propagate adder
-  function automatic logic [26:0] sum_rows(input logic [26:0] rows [9]);
+  function automatic logic [26:0] sum_rows(input logic [8:0][26:0] rows);
     logic [53:0] level1_a;
     logic [53:0] level1_b;
     logic [53:0] level1_c;
@@ -351,8 +351,8 @@ module lane #(
   end
 
   // Complex product: p_re = c_re u_re - c_im u_im and p_im = c_re u_im + c_im u_re
-  logic [26:0] rows_re [9];
-  logic [26:0] rows_im [9];
+  logic [8:0][26:0] rows_re;
+  logic [8:0][26:0] rows_im;
 
   always_comb begin
     for (int digit = 0; digit < 4; digit++) begin
