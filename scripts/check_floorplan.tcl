@@ -183,7 +183,7 @@ if {$stage eq "placed"} {
     }
     set box [$inst getBBox]
     foreach macro $macros {
-      set keep [[$macro getBBox] getBox]
+      set keep [$macro getBBox]
       if {[$box xMin] < [$keep xMax] + $halo && [$box xMax] > [$keep xMin] - $halo &&
           [$box yMin] < [$keep yMax] + $halo && [$box yMax] > [$keep yMin] - $halo} {
         lappend intruders [plain [$inst getName]]
@@ -193,7 +193,7 @@ if {$stage eq "placed"} {
   }
   judge [expr {$unplaced == 0}] "cells placed" "$unplaced of [llength $logic_cells] logic cells unplaced"
   judge [expr {[llength $intruders] == 0}] "macro keep-out" \
-    "[llength $intruders] cells inside a $block_macro_halo um halo[expr {[llength $intruders] ? ", first [lrange $intruders 0 2]" : ""}]"
+    "[llength $intruders] cells inside a $block_macro_halo um halo[expr {[llength $intruders] ? ", first [join [lrange $intruders 0 2] {, }]" : ""}]"
 }
 
 # Pins on their planned edges
@@ -239,9 +239,9 @@ foreach bterm [$block getBTerms] {
   set layers [lsort -unique [lmap shape $boxes {[$shape getTechLayer] getName}]]
   dict set pins [$bterm getName] [list $edge $x $y $layers]
 }
-judge [expr {[llength $unplaced_pins] == 0}] "pins placed" [expr {[llength $unplaced_pins] ? "unplaced: [lrange $unplaced_pins 0 4]" : "all [dict size $pins] signal pins"}]
+judge [expr {[llength $unplaced_pins] == 0}] "pins placed" [expr {[llength $unplaced_pins] ? "unplaced: [join [lrange $unplaced_pins 0 4] {, }]" : "all [dict size $pins] signal pins"}]
 set protruding [lsort -unique $protruding]
-judge [expr {[llength $protruding] == 0}] "pins inside die" [expr {[llength $protruding] ? "crossing the die edge: [lrange $protruding 0 4]" : "every pin shape"}]
+judge [expr {[llength $protruding] == 0}] "pins inside die" [expr {[llength $protruding] ? "crossing the die edge: [join [lrange $protruding 0 4] {, }]" : "every pin shape"}]
 
 # Check a group of pins for its edge and, where given, its span along that edge in um
 proc check_pins {label pattern edge {low ""} {high ""}} {
@@ -266,7 +266,7 @@ proc check_pins {label pattern edge {low ""} {high ""}} {
   if {[llength $wrong] == 0} {
     judge 1 $label "[llength $names] pins $span, on $where"
   } else {
-    judge 0 $label "[llength $wrong] of [llength $names] off $where: [lrange $wrong 0 3]"
+    judge 0 $label "[llength $wrong] of [llength $names] off $where: [join [lrange $wrong 0 3] {, }]"
   }
 }
 
@@ -316,7 +316,7 @@ dict for {name pin} $pins {
     }
   }
 }
-judge [expr {[llength $high_pins] == 0}] "signal pin layers" [expr {[llength $high_pins] ? [lrange $high_pins 0 4] : "none above M7"}]
+judge [expr {[llength $high_pins] == 0}] "signal pin layers" [expr {[llength $high_pins] ? [join [lrange $high_pins 0 4] {, }] : "none above M7"}]
 
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] ni {POWER GROUND}} {
@@ -347,16 +347,42 @@ foreach net [$block getNets] {
   }
 }
 set high_straps [lsort -unique $high_straps]
-judge [expr {[llength $high_straps] == 0}] "grid layers" [expr {[llength $high_straps] ? $high_straps : "none above M8"}]
+judge [expr {[llength $high_straps] == 0}] "grid layers" [expr {[llength $high_straps] ? [join $high_straps {, }] : "none above M8"}]
 
-# Signal wiring comes with routing, which this check does not yet read
+# Highest routing level that a net's wire reaches
+proc wire_top_level {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set top 0
+  while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    if {$opcode in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE]} {
+      set layer [$decoder getLayer]
+    } elseif {$opcode == $::odb::dbWireDecoder_TECH_VIA} {
+      set layer [[$decoder getTechVia] getTopLayer]
+    } elseif {$opcode == $::odb::dbWireDecoder_VIA} {
+      set layer [[$decoder getVia] getTopLayer]
+    } else {
+      continue
+    }
+    set top [expr {max($top, [$layer getRoutingLevel])}]
+  }
+  return $top
+}
+
 set routed 0
+set high_nets {}
 foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    incr routed
+  set wire [$net getWire]
+  if {[$net isSpecial] || $wire eq "NULL"} {
+    continue
+  }
+  incr routed
+  if {[wire_top_level $wire] > [layer_level M7]} {
+    lappend high_nets [plain [$net getName]]
   }
 }
-judge [expr {$routed == 0}] "signal wires" [expr {$routed ? "$routed routed nets, whose layers this check cannot read" : "none yet"}]
+judge [expr {[llength $high_nets] == 0}] "signal wire layers" \
+  [expr {[llength $high_nets] ? "[llength $high_nets] of $routed routed nets above M7, first [join [lrange $high_nets 0 2] {, }]" : "$routed routed nets, none above M7"}]
 
 # Scan chains: follow each scan input through buffers to its scan output
 proc sinks_of {net} {
