@@ -133,7 +133,23 @@ module guastalla_ec_tb;
   longint junk_from = 0;
   longint junk_until = 0;
 
-  longint pending_captures[$];
+  // A capture made by the bench's own trials carries its expected output. An optional capture may fall in
+  // initialization and be ignored, but once one gives an output every later one must.
+  typedef struct {
+    longint edge_number;
+    bit     optional;
+    bit     own;
+    int     i;
+    int     q;
+  } capture_t;
+
+  capture_t pending_captures[$];
+  bit       optional_taken = 1'b0;
+  longint   own_rx_edge = -1;
+  int       own_rx_offset = -1;
+  longint   own_streams_from = 0;
+  longint   own_streams_until = 0;
+  longint   certain_from = 0;
   longint last_rx_accepted = -1;
   int     frames_accepted = 0;
   int     outputs_seen = 0;
@@ -175,7 +191,12 @@ module guastalla_ec_tb;
       return;
     last_rx_accepted = capture_edge;
     frames_accepted++;
-    pending_captures.push_back(capture_edge);
+    pending_captures.push_back('{capture_edge, 1'b0, 1'b0, 0, 0});
+  endfunction
+
+  // With every active coefficient zero and adaptation off, the output equals the received sample.
+  function automatic void note_own_capture(longint capture_edge, int part_i, int part_q);
+    pending_captures.push_back('{capture_edge, capture_edge < certain_from, 1'b1, part_i, part_q});
   endfunction
 
   function automatic void drive_streams();
@@ -211,6 +232,23 @@ module guastalla_ec_tb;
       end
       if (valid[STREAM_RX])
         note_rx_capture(upcoming);
+    end
+
+    // Drive the bench's own received valids and regular streams
+    if (!traffic_on && upcoming == own_rx_edge) begin
+      valid[STREAM_RX] = 1'b1;
+      part_i[STREAM_RX] = $signed(12'(part_i[STREAM_RX]));
+      part_q[STREAM_RX] = $signed(12'(part_q[STREAM_RX]));
+      note_own_capture(upcoming, part_i[STREAM_RX], part_q[STREAM_RX]);
+    end
+    if (!traffic_on && upcoming >= own_streams_from && upcoming < own_streams_until) begin
+      for (int stream = 0; stream < 3; stream++)
+        valid[stream] = (upcoming - own_streams_from) % SAMPLE_PERIOD == 4 * stream;
+      if (valid[STREAM_RX]) begin
+        part_i[STREAM_RX] = $signed(12'(part_i[STREAM_RX]));
+        part_q[STREAM_RX] = $signed(12'(part_q[STREAM_RX]));
+        note_own_capture(upcoming, part_i[STREAM_RX], part_q[STREAM_RX]);
+      end
     end
 
     // Drive random valids while the core is in reset or initialization
@@ -274,6 +312,8 @@ module guastalla_ec_tb;
 
   function automatic void check_outputs();
     longint now;
+    longint latency;
+    capture_t capture;
     now = edge_count;
     if ($isunknown({out_valid, out_i, out_q})) begin
       bench_fail("out_valid, out_i or out_q is unknown");
@@ -287,17 +327,24 @@ module guastalla_ec_tb;
       last_out_edge = now;
       if (pending_captures.size() == 0) begin
         bench_fail("out_valid with no accepted received sample pending");
-      end else begin
-        longint latency;
-        latency = now - pending_captures.pop_front();
-        if (latency > latency_max)
-          latency_max = int'(latency);
-        if (latency != LATENCY)
-          bench_fail($sformatf("output %0d after %0d cycles, the frame schedule gives %0d", outputs_seen, latency,
-                               LATENCY));
+        return;
       end
-      match_output(out_i, out_q);
-      outputs_seen++;
+      capture = pending_captures.pop_front();
+      latency = now - capture.edge_number;
+      if (latency > latency_max)
+        latency_max = int'(latency);
+      if (latency != LATENCY)
+        bench_fail($sformatf("output %0d after %0d cycles, the frame schedule gives %0d", outputs_total, latency,
+                             LATENCY));
+      if (capture.optional)
+        optional_taken = 1'b1;
+      if (!capture.own) begin
+        match_output(out_i, out_q);
+        outputs_seen++;
+      end else if ($signed(out_i) != capture.i || $signed(out_q) != capture.q) begin
+        bench_fail($sformatf("output (%0d, %0d) of the bench's own frame, expected the received (%0d, %0d)",
+                             $signed(out_i), $signed(out_q), capture.i, capture.q));
+      end
       outputs_total++;
       if (first_phase_out_edge < 0)
         first_phase_out_edge = now;
@@ -308,11 +355,13 @@ module guastalla_ec_tb;
     end
 
     // Check for a missing output, allowing those lost to a core reset
-    if (pending_captures.size() > 0 && pending_captures[0] + LATENCY <= now) begin
-      longint capture;
+    if (pending_captures.size() > 0 && pending_captures[0].edge_number + LATENCY <= now) begin
       capture = pending_captures.pop_front();
-      if (reset_edge < 0 || now < reset_edge || now > reset_edge + RESET_SETTLE)
-        bench_fail($sformatf("no output for the received sample captured at edge %0d", capture));
+      if (capture.optional && optional_taken)
+        bench_fail($sformatf("received sample at edge %0d dropped after an earlier one was taken",
+                             capture.edge_number));
+      else if (!capture.optional && (now < reset_edge || now > reset_edge + RESET_SETTLE))
+        bench_fail($sformatf("no output for the received sample captured at edge %0d", capture.edge_number));
     end
 
     // Check that the output holds, and that it is 0 once a core reset has acted
@@ -400,6 +449,9 @@ module guastalla_ec_tb;
     reg_req = 1'b1;
     read_pending = !write;
     raise_edge = edge_count;
+    if (own_rx_offset >= 0)
+      own_rx_edge = raise_edge + own_rx_offset;
+    own_rx_offset = -1;
     @(posedge cfg_clk);
     registered_edge = edge_count;
 
@@ -479,7 +531,7 @@ module guastalla_ec_tb;
     reset_edge = first_edge;
     zero_due = 1'b1;
     last_rx_accepted = -1;
-    while (pending_captures.size() > 0 && pending_captures[pending_captures.size() - 1] + LATENCY >
+    while (pending_captures.size() > 0 && pending_captures[pending_captures.size() - 1].edge_number + LATENCY >
            first_edge + RESET_SETTLE)
       void'(pending_captures.pop_back());
     junk_from = first_edge + RESET_SETTLE;
@@ -702,7 +754,7 @@ module guastalla_ec_tb;
              candidate_alive.sum() with (int'(item)));
   endtask
 
-  `include "reset_trials.svh"
+  `include "trials.svh"
 
   // Watchdog
 
@@ -754,7 +806,7 @@ module guastalla_ec_tb;
         break;
     end
     if (failures == 0)
-      run_reset_trials();
+      run_trials();
 
     // Finish the run
     repeat (4 * SAMPLE_PERIOD) @(negedge clk);

@@ -1,4 +1,4 @@
-// Reset trials on the register port
+// Bench trials
 
 // Read ID until the request count has the wanted parity
 task automatic match_parity(input int parity);
@@ -122,14 +122,96 @@ task automatic coefficient_reset_trial(input int trial);
   register_write(ADDR_PORT_STATUS, 32'h1);
 endtask
 
-task automatic run_reset_trials();
-  if (test_name == "reset_core")
+// Run received valids on all three streams across the end of initialization after a core reset
+task automatic initialization_trial();
+  $display("bench: streams across the end of initialization");
+  @(negedge clk);
+  pulse_core_reset(12);
+  own_streams_from = release_edge + INIT_CYCLES - 55;
+  own_streams_until = own_streams_from + 20 * SAMPLE_PERIOD;
+  certain_from = release_edge + INIT_CYCLES + 20;
+  optional_taken = 1'b0;
+  register_check(ADDR_ID, id_value, '1, "initialization trial, ID");
+  while (edge_count < own_streams_until + LATENCY + SAMPLE_PERIOD)
+    @(negedge clk);
+
+  // Expect no early valid, because every stream starts afresh after initialization
+  register_check(ADDR_STATUS, 32'h0, '1, "initialization trial, STATUS");
+  register_check(ADDR_DROPPED, 32'h0, '1, "initialization trial, DROPPED");
+endtask
+
+function automatic logic [22:0] pattern(int lane, int word, int half);
+  return {word[0], 6'(lane * 9 + half), 16'(16'h5A3C ^ (word * 16'h0101))};
+endfunction
+
+// Sweep a received valid in steps of one cycle across coefficient accesses made with the received stream idle
+task automatic frame_start_sweep();
+  int lanes;
+  logic [31:0] data;
+  lanes = int'(id_value[7:4]) + int'(id_value[3:0]);
+  $display("bench: received valids swept across %0d coefficient accesses", 96);
+
+  // Start from zero coefficients and load set 1, so that every frame gives out its received sample
+  @(negedge clk);
+  pulse_core_reset(9);
+  register_check(ADDR_ID, id_value, '1, "sweep, ID");
+  for (int lane = 0; lane < lanes; lane++)
+    for (int word = 10; word < 20; word++)
+      coefficient_write(lane, word, pattern(lane, word, 0), pattern(lane, word, 1));
+  certain_from = 0;
+
+  // Alternate I-half reads and Q-half writes, each meeting a received valid one cycle later than the last pair
+  for (int trial = 0; trial < 96; trial++) begin
+    int lane;
+    int word;
+    lane = trial % lanes;
+    word = 10 + (trial / 2) % 10;
+    if (trial % 2 == 0) begin
+      own_rx_offset = 2 + trial / 2;
+      port_access(1'b0, coefficient_address(lane, word, 0), $urandom, data);
+      if (data != {{9{pattern(lane, word, 0)[22]}}, pattern(lane, word, 0)})
+        bench_fail($sformatf("sweep trial %0d: I half of lane %0d word %0d reads %08h", trial, lane, word, data));
+      port_access(1'b0, coefficient_address(lane, word, 1), $urandom, data);
+      if (data != {{9{pattern(lane, word, 1)[22]}}, pattern(lane, word, 1)})
+        bench_fail($sformatf("sweep trial %0d: Q half of lane %0d word %0d reads %08h", trial, lane, word, data));
+    end else begin
+      register_write(coefficient_address(lane, word, 0), {9'h0, pattern(lane, word, 0)});
+      own_rx_offset = 2 + trial / 2;
+      register_write(coefficient_address(lane, word, 1), {9'h1FF, pattern(lane, word, 1)});
+    end
+    while (pending_captures.size() > 0)
+      @(negedge clk);
+  end
+
+  // Read back both sets of every lane
+  for (int lane = 0; lane < lanes; lane++) begin
+    for (int word = 0; word < 20; word++) begin
+      logic [22:0] part_i;
+      logic [22:0] part_q;
+      coefficient_read(lane, word, part_i, part_q);
+      if (word < 10 && (part_i != 0 || part_q != 0))
+        bench_fail($sformatf("sweep: lane %0d word %0d of the active set reads %06h %06h", lane, word, part_i,
+                             part_q));
+      if (word >= 10 && (part_i != pattern(lane, word, 0) || part_q != pattern(lane, word, 1)))
+        bench_fail($sformatf("sweep: lane %0d word %0d reads %06h %06h", lane, word, part_i, part_q));
+    end
+  end
+  register_check(ADDR_DROPPED, 32'h0, '1, "sweep, DROPPED");
+  register_check(ADDR_STATUS, 32'h0, '1, "sweep, STATUS");
+endtask
+
+task automatic run_trials();
+  if (test_name == "reset_core") begin
     for (int trial = 0; trial < 6; trial++)
       core_reset_trial(trial);
+    initialization_trial();
+  end
   if (test_name == "reset_cfg") begin
     for (int trial = 0; trial < 6; trial++)
       config_reset_trial(trial);
     for (int trial = 0; trial < 2; trial++)
       coefficient_reset_trial(trial);
   end
+  if (test_name == "coef_idle")
+    frame_start_sweep();
 endtask
