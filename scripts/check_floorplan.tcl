@@ -79,7 +79,7 @@ judge [expr {abs($block_aspect - 2.0) < 1e-9}] "setting aspect" "block_aspect $b
 judge [expr {$block_north_strip_rows >= 8}] "setting north strip" "block_north_strip_rows $block_north_strip_rows (plan at least 8)"
 judge [expr {$block_macro_halo >= 2.0}] "setting halo" "block_macro_halo $block_macro_halo um (plan at least 2)"
 
-# Utilization, judged where the core was sized. Whole rows and sites move it by well under a point,
+# Judge utilization only where the core was sized. Whole rows and sites move it by well under a point,
 # so a larger offset means the core was sized from another netlist than this one.
 set core_area [expr {$core_width * $core_height}]
 set utilization [expr {100.0 * ($logic_area + $macro_area) / $core_area}]
@@ -91,7 +91,7 @@ if {$stage eq "floorplan"} {
   puts [format "NOTE  %-22s %s, judged at the floorplan stage only" "utilization" $figure]
 }
 
-# Outline, twice as wide as tall. The die adds a margin of about 1 um a side to the core, hence its looser bound.
+# Check the outline, twice as wide as tall. The die adds about 1 um a side to the core, hence its looser bound.
 set core_ratio [expr {$core_width / $core_height}]
 set die_ratio [expr {$die_width / $die_height}]
 judge [expr {abs($core_ratio - 2.0) <= 0.02}] "core aspect" [format "%.3f x %.3f um, %.4f (2 +/- 1%%)" $core_width $core_height $core_ratio]
@@ -99,7 +99,7 @@ judge [expr {abs($die_ratio - 2.0) <= 0.06}] "die aspect" [format "%.3f x %.3f u
 set core_rows [expr {$core_height / $row_height}]
 judge [expr {abs($core_rows - round($core_rows)) < 1e-6}] "core rows" [format "%.4f rows of %.3f um" $core_rows $row_height]
 
-# Macros: one coefficient memory a lane, two histories
+# Count one coefficient macro a lane and two history macros
 set lanes {}
 foreach inst [$block getInsts] {
   if {[regexp {^gen_lane\[([0-9]+)\]\.} [plain [$inst getName]] -> lane]} {
@@ -126,7 +126,7 @@ dict for {name master} $expected {
 }
 judge [expr {[llength $missing] == 0}] "macro names" [expr {[llength $missing] ? "missing [join $missing {, }]" : "every lane and history has its own macro"}]
 
-# Orientation, pins facing east
+# Check that every macro faces east
 set turned {}
 foreach inst $macros {
   if {[$inst getOrient] ne "MY"} {
@@ -135,7 +135,7 @@ foreach inst $macros {
 }
 judge [expr {[llength $turned] == 0}] "macro orientation" [expr {[llength $turned] ? [join $turned {, }] : "all [llength $macros] in MY"}]
 
-# Placement inside the core
+# Check that the macros lie inside the core
 set outside {}
 foreach inst $macros {
   set box [$inst getBBox]
@@ -145,7 +145,7 @@ foreach inst $macros {
 }
 judge [expr {[llength $outside] == 0}] "macros in core" [expr {[llength $outside] ? [join $outside {, }] : "all inside"}]
 
-# Spacing, so that the halos of neighbours never overlap
+# Check that the halos of neighbouring macros never overlap
 set needed [expr {2 * $block_macro_halo}]
 set closest ""
 set closest_gap 1e9
@@ -163,7 +163,7 @@ foreach first $macros {
 }
 judge [expr {$closest_gap >= $needed - 1e-6}] "macro spacing" [format "%.3f um between %s (at least %.1f)" $closest_gap $closest $needed]
 
-# North strip free of macros
+# Measure the north strip above the highest macro
 set highest [$core yMin]
 foreach inst $macros {
   set highest [expr {max($highest, [[$inst getBBox] yMax])}]
@@ -171,7 +171,7 @@ foreach inst $macros {
 set strip_rows [expr {[microns [expr {[$core yMax] - $highest}]] / $row_height}]
 judge [expr {$strip_rows >= 8 - 1e-6}] "north strip" [format "%.1f rows above the highest macro (at least 8)" $strip_rows]
 
-# Keep-out: no logic cell inside a macro halo, once cells are placed
+# Look for placed logic cells inside a macro halo
 if {$stage eq "placed"} {
   set halo [expr {round($block_macro_halo * $dbu)}]
   set intruders {}
@@ -196,7 +196,7 @@ if {$stage eq "placed"} {
     "[llength $intruders] cells inside a $block_macro_halo um halo[expr {[llength $intruders] ? ", first [join [lrange $intruders 0 2] {, }]" : ""}]"
 }
 
-# Pins on their planned edges
+# Find the edge and position of every signal pin
 set pins {}
 set unplaced_pins {}
 set protruding {}
@@ -291,7 +291,7 @@ check_pins "pins clk" clk south 0 $tenth
 check_pins "pins rst_n" rst_n south 0 $tenth
 check_pins "pins scan" scan_* south
 
-# Resets beside their clocks
+# Check each reset pin beside its clock
 foreach {reset clock} {rst_n clk cfg_rst_n cfg_clk} {
   if {[dict exists $pins $reset] && [dict exists $pins $clock]} {
     lassign [dict get $pins $reset] - reset_x
@@ -303,7 +303,7 @@ foreach {reset clock} {rst_n clk cfg_rst_n cfg_clk} {
   }
 }
 
-# Routing layers: signal pins up to M7, supply pins on M8
+# Check the layers: signal pins up to M7, supply pins on M8
 proc layer_level {name} {
   return [[[ord::get_db_tech] findLayer $name] getRoutingLevel]
 }
@@ -384,7 +384,7 @@ foreach net [$block getNets] {
 judge [expr {[llength $high_nets] == 0}] "signal wire layers" \
   [expr {[llength $high_nets] ? "[llength $high_nets] of $routed routed nets above M7, first [join [lrange $high_nets 0 2] {, }]" : "$routed routed nets, none above M7"}]
 
-# Scan chains: follow each scan input through buffers to its scan output
+# Follow each scan input through buffers to its scan output
 proc sinks_of {net} {
   set found {}
   foreach iterm [$net getITerms] {
@@ -516,6 +516,7 @@ if {!$stitched} {
       set last $item
       set net [output_of $item]
     }
+    # Expect chain 7 on cfg_clk, because the SDC times scan_in[7] and scan_out[7] on that clock.
     set wanted [expr {$index == 7 ? "cfg_clk" : "clk"}]
     if {$problem eq "" && [dict keys $clocks] ne $wanted} {
       set problem "clocked by [join [dict keys $clocks] {, }], not $wanted alone"
