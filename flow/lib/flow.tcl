@@ -78,11 +78,14 @@ proc flow_check_constraints {} {
   puts "Constraints: every endpoint is constrained"
 }
 
-# Macros inside the core, on the manufacturing grid and apart from each other
+# Macros inside the core, on the manufacturing grid with their M4 pins on track,
+# and apart from each other
 proc flow_check_macros {} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
   set grid [[ord::get_db_tech] getManufacturingGrid]
+  set m4 [[ord::get_db_tech] findLayer M4]
+  lassign [[$block findTrackGrid $m4] getGridPatternY 0] track_origin track_count track_step
   set macros {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -104,6 +107,17 @@ proc flow_check_macros {} {
     lassign [$inst getOrigin] x y
     if {$x % $grid != 0 || $y % $grid != 0} {
       lappend errors "$name is off the manufacturing grid"
+    }
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] ne "SIGNAL"} {
+        continue
+      }
+      set pin [$iterm getBBox]
+      set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+      if {($pin_y - $track_origin) % $track_step != 0} {
+        lappend errors "$name has [[$iterm getMTerm] getName] off the M4 tracks"
+      }
+      break
     }
   }
   foreach first $macros {

@@ -19,7 +19,7 @@ set parameters {}
 foreach assignment $::env(FLOW_PARAMS) {
   lappend parameters -G $assignment
 }
-read_slang -D SYNTHESIS --threads $threads --top $block_top {*}$parameters \
+read_slang -D SYNTHESIS --ignore-assertions --threads $threads --top $block_top {*}$parameters \
   --blackboxed-module clock_gate {*}$::env(FLOW_RTL)
 hierarchy -check -top $block_top
 
@@ -30,6 +30,10 @@ hierarchy -check -top $block_top
 # Coarse synthesis, flat, Booth multipliers
 synth -top $block_top -flatten -booth -run :fine
 synth -top $block_top -flatten -booth -noabc -run fine:check
+
+# Drop assertions and prints, which have no cells
+chformal -remove
+delete {t:$print}
 
 # Name each register cell after the wire it drives
 yosys rename -wire
