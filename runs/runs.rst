@@ -1,0 +1,43 @@
+Runs
+====
+
+Each row is one flow run that decided something. WNS and TNS are setup at SS,
+hold is the worst hold slack at FF, all with estimated placement parasitics.
+The records beside this file give the detail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - Cells
+     - Area (um2)
+     - Utilization
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+   * - :doc:`first_placement`, flow constraints
+     - 0281d8f and working copy, 6 lanes
+     - global placement
+     - 56,680 synthesized
+     - 8,475
+     - 59%
+     - -617.8
+     - -932,739
+     - not run
+     - not run
+     - not run
+   * - :doc:`first_placement`, functional constraints
+     - same database
+     - global placement
+     - same
+     - same
+     - same
+     - -40.3
+     - -689
+     - not run
+     - not run
+     - not run
