@@ -1,6 +1,9 @@
 // Register port, configuration side
 
-module reg_port_cfg (
+module reg_port_cfg #(
+  parameter int ECHO_LANES = 4,
+  parameter int ADJ_LANES = 2
+) (
   input  logic        cfg_clk,
   input  logic        reset_n,
   input  logic        reg_req,
@@ -17,6 +20,8 @@ module reg_port_cfg (
   input  logic        ready,
   input  logic [45:0] read_data
 );
+
+  localparam int LANES = ECHO_LANES + ADJ_LANES;
 
   logic        port_request_q;
   logic        port_write_q;
@@ -79,13 +84,14 @@ module reg_port_cfg (
 
   assign is_port_status = port_address_q == 12'h008;
   assign is_register = port_address_q[11:3] == 9'd0;
-  assign is_coefficient = port_address_q[11:9] == 3'b010;
+  assign is_coefficient = port_address_q[11:9] == 3'b010 && {1'b0, port_address_q[8:6]} < 4'(LANES);
   assign is_q_half = port_address_q[0];
   assign word_address = port_address_q[8:1];
   assign write_staged_match = staged_write_valid_q && staged_write_word_q == word_address;
   assign read_staged_match = staged_read_valid_q && staged_read_word_q == word_address;
 
   // Sort the access into core, local and refused
+  // A lane at or above LANES holds nothing, so its halves are neither staged nor refused.
   logic core_access;
   logic stage_write;
   logic half_order_error;
@@ -112,7 +118,10 @@ module reg_port_cfg (
   end
 
   // Read data of a local access
+  logic [31:0] staged_read_extended;
   logic [31:0] local_rdata;
+
+  assign staged_read_extended = {{9{staged_read_data_q[22]}}, staged_read_data_q};
 
   always_comb begin
     local_rdata = 32'd0;
@@ -120,7 +129,7 @@ module reg_port_cfg (
       local_rdata = {31'd0, port_status_q};
     end
     else if (!port_write_q && is_coefficient && is_q_half && read_staged_match) begin
-      local_rdata = {{9{staged_read_data_q[22]}}, staged_read_data_q};
+      local_rdata = staged_read_extended;
     end
   end
 
@@ -198,16 +207,15 @@ module reg_port_cfg (
   always_ff @(posedge cfg_clk) begin
     if (!reset_n) begin
       staged_write_valid_q <= 1'b0;
-      staged_write_word_q <= 8'd0;
     end
     else if (start && stage_write) begin
       staged_write_valid_q <= 1'b1;
-      staged_write_word_q <= word_address;
     end
   end
 
   always_ff @(posedge cfg_clk) begin
     if (start && stage_write) begin
+      staged_write_word_q <= word_address;
       staged_write_data_q <= port_wdata_q[22:0];
     end
   end
@@ -216,16 +224,15 @@ module reg_port_cfg (
   always_ff @(posedge cfg_clk) begin
     if (!reset_n) begin
       staged_read_valid_q <= 1'b0;
-      staged_read_word_q <= 8'd0;
     end
     else if (complete && held_is_coefficient && !held_write_q) begin
       staged_read_valid_q <= 1'b1;
-      staged_read_word_q <= held_addr_q[8:1];
     end
   end
 
   always_ff @(posedge cfg_clk) begin
     if (complete && held_is_coefficient && !held_write_q) begin
+      staged_read_word_q <= held_addr_q[8:1];
       staged_read_data_q <= read_data[22:0];
     end
   end
