@@ -150,6 +150,7 @@ module guastalla_ec_tb;
   longint   own_streams_from = 0;
   longint   own_streams_until = 0;
   longint   certain_from = 0;
+
   longint last_rx_accepted = -1;
   int     frames_accepted = 0;
   int     outputs_seen = 0;
@@ -541,6 +542,8 @@ module guastalla_ec_tb;
   // Pulse rst_n from the current negedge of clk, with random valids until shortly before initialization ends
   task automatic pulse_core_reset(input int low_cycles);
     rst_n = 1'b0;
+    if (own_streams_until > edge_count + 1)
+      own_streams_until = edge_count + 1;
     note_core_reset(edge_count + 1);
     repeat (low_cycles) @(negedge clk);
     #(period_ns * 0.3);
@@ -741,8 +744,8 @@ module guastalla_ec_tb;
         candidate_alive[candidate] = 1'b0;
     end
     if (candidate_alive.sum() with (int'(item)) == 0)
-      bench_fail($sformatf("phase %0d gave %0d outputs, expected %0d", phase, outputs_seen,
-                           expected_outputs[0].size()));
+      bench_fail($sformatf("phase %0d gave %0d outputs, and no candidate of %0d matches them all", phase,
+                           outputs_seen, candidates));
     $display("bench: phase %0d gave %0d outputs, %0d of %0d candidates match", phase, outputs_seen,
              candidate_alive.sum() with (int'(item)), candidates);
 

@@ -1,19 +1,40 @@
 // Bench trials
 
+// The sweep covers two cfg_clk periods, so that it spans every way the request can meet a frame start.
+localparam int SWEEP_STEPS = 48;
+
+// Run the bench's own streams, which need every active coefficient zero and adaptation off
+task automatic start_own_streams();
+  @(negedge clk);
+  certain_from = 0;
+  own_streams_from = edge_count + 2;
+  own_streams_until = longint'(2) ** 62;
+endtask
+
+task automatic stop_own_streams();
+  @(negedge clk);
+  if (own_streams_until > edge_count + 1)
+    own_streams_until = edge_count + 1;
+  while (pending_captures.size() > 0)
+    @(negedge clk);
+endtask
+
 // Read ID until the request count has the wanted parity
 task automatic match_parity(input int parity);
   if (requests_raised % 2 != parity)
     register_check(ADDR_ID, id_value, '1, "parity read of ID");
 endtask
 
-// Pulse rst_n while a register write is in its handshake
+// Pulse rst_n in traffic while a register write is in its handshake
 task automatic core_reset_trial(input int trial);
   logic [31:0] value;
   logic [31:0] ignored;
   logic [31:0] expected;
   value = 32'h0A0 + 32'(trial);
+  start_own_streams();
   match_parity(trial % 2);
-  $display("bench: core reset in mid-handshake, trial %0d, after %0d requests", trial, requests_raised);
+  $display("bench: core reset in traffic and mid-handshake, trial %0d, after %0d requests", trial,
+           requests_raised);
   fork
     port_access(1'b1, ADDR_ECHO_DELAY, value, ignored);
     begin
@@ -48,7 +69,7 @@ task automatic core_reset_trial(input int trial);
                  $sformatf("core reset trial %0d, coefficient", trial));
 endtask
 
-// Pulse cfg_rst_n while a register write is in its handshake
+// Pulse cfg_rst_n while a register write is in its handshake, with the streams running
 task automatic config_reset_trial(input int trial);
   logic [31:0] value;
   logic [31:0] ignored;
@@ -122,12 +143,13 @@ task automatic coefficient_reset_trial(input int trial);
   register_write(ADDR_PORT_STATUS, 32'h1);
 endtask
 
-// Run received valids on all three streams across the end of initialization after a core reset
-task automatic initialization_trial();
-  $display("bench: streams across the end of initialization");
+// Run received valids on all three streams across the end of initialization after a core reset. Shifts of 0, 4
+// and 8 cycles put the first valid of every stream within 6 cycles of the end in at least one trial.
+task automatic initialization_trial(input int shift);
+  $display("bench: streams across the end of initialization, shifted by %0d cycles", shift);
   @(negedge clk);
   pulse_core_reset(12);
-  own_streams_from = release_edge + INIT_CYCLES - 55;
+  own_streams_from = release_edge + INIT_CYCLES - 55 + shift;
   own_streams_until = own_streams_from + 20 * SAMPLE_PERIOD;
   certain_from = release_edge + INIT_CYCLES + 20;
   optional_taken = 1'b0;
@@ -149,7 +171,6 @@ task automatic frame_start_sweep();
   int lanes;
   logic [31:0] data;
   lanes = int'(id_value[7:4]) + int'(id_value[3:0]);
-  $display("bench: received valids swept across %0d coefficient accesses", 96);
 
   // Start from zero coefficients and load set 1, so that every frame gives out its received sample
   @(negedge clk);
@@ -160,14 +181,15 @@ task automatic frame_start_sweep();
       coefficient_write(lane, word, pattern(lane, word, 0), pattern(lane, word, 1));
   certain_from = 0;
 
-  // Alternate I-half reads and Q-half writes, each meeting a received valid one cycle later than the last pair
-  for (int trial = 0; trial < 96; trial++) begin
+  // Alternate I-half reads and Q-half writes in each lane, each pair meeting a received valid one cycle later
+  $display("bench: received valids swept across %0d coefficient accesses", SWEEP_STEPS * 2 * lanes);
+  for (int trial = 0; trial < SWEEP_STEPS * 2 * lanes; trial++) begin
     int lane;
     int word;
-    lane = trial % lanes;
+    lane = trial / (SWEEP_STEPS * 2);
     word = 10 + (trial / 2) % 10;
     if (trial % 2 == 0) begin
-      own_rx_offset = 2 + trial / 2;
+      own_rx_offset = 2 + (trial / 2) % SWEEP_STEPS;
       port_access(1'b0, coefficient_address(lane, word, 0), $urandom, data);
       if (data != {{9{pattern(lane, word, 0)[22]}}, pattern(lane, word, 0)})
         bench_fail($sformatf("sweep trial %0d: I half of lane %0d word %0d reads %08h", trial, lane, word, data));
@@ -176,7 +198,7 @@ task automatic frame_start_sweep();
         bench_fail($sformatf("sweep trial %0d: Q half of lane %0d word %0d reads %08h", trial, lane, word, data));
     end else begin
       register_write(coefficient_address(lane, word, 0), {9'h0, pattern(lane, word, 0)});
-      own_rx_offset = 2 + trial / 2;
+      own_rx_offset = 2 + (trial / 2) % SWEEP_STEPS;
       register_write(coefficient_address(lane, word, 1), {9'h1FF, pattern(lane, word, 1)});
     end
     while (pending_captures.size() > 0)
@@ -202,15 +224,22 @@ endtask
 
 task automatic run_trials();
   if (test_name == "reset_core") begin
+    for (int shift = 0; shift < 12; shift += 4)
+      initialization_trial(shift);
     for (int trial = 0; trial < 6; trial++)
       core_reset_trial(trial);
-    initialization_trial();
   end
   if (test_name == "reset_cfg") begin
+    @(negedge clk);
+    pulse_core_reset(9);
+    register_check(ADDR_ID, id_value, '1, "configuration trials, ID");
+    start_own_streams();
     for (int trial = 0; trial < 6; trial++)
       config_reset_trial(trial);
     for (int trial = 0; trial < 2; trial++)
       coefficient_reset_trial(trial);
+    stop_own_streams();
+    register_check(ADDR_STATUS, 32'h0, '1, "configuration trials, STATUS");
   end
   if (test_name == "coef_idle")
     frame_start_sweep();
