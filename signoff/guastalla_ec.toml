@@ -38,13 +38,8 @@ modes = ["shift"]
 input_pct = [0.0, 40.0]
 output_pct = [0.0, 40.0]
 
-# Resets bypass their synchronizers in shift
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "cfg_rst_n"]
-modes = ["shift"]
-reason = "scan_mode routes each reset pin around its synchronizer to every flop of its domain, and the tester holds it steady while it shifts"
-
+# Resets. The bypass that scan_mode opens needs no entry of its own, because with scan flops in
+# the netlist the shift mode only moves the chains and is not searched for crossings.
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "cfg_rst_n"]
