@@ -42,7 +42,7 @@ module reg_port_cfg #(
   logic        acknowledge_sync;
   logic        ready_sync;
 
-  // Core handshake synchronizers
+  // Synchronize the core levels
   synchronizer u_acknowledge_sync (
     .clk      (cfg_clk),
     .reset_n  (reset_n),
@@ -90,8 +90,8 @@ module reg_port_cfg #(
   assign write_staged_match = staged_write_valid_q && staged_write_word_q == word_address;
   assign read_staged_match = staged_read_valid_q && staged_read_word_q == word_address;
 
-  // Sort the access into core, local and refused
-  // A lane at or above LANES holds nothing, so its halves are neither staged nor refused.
+  // Sort the access into core, local and refused. A lane at or above LANES holds nothing, so its halves are
+  // neither staged nor refused.
   logic core_access;
   logic stage_write;
   logic half_order_error;
@@ -117,7 +117,7 @@ module reg_port_cfg #(
     end
   end
 
-  // Read data of a local access
+  // Select the read data of a local access
   logic [31:0] staged_read_extended;
   logic [31:0] local_rdata;
 
@@ -133,7 +133,7 @@ module reg_port_cfg #(
     end
   end
 
-  // Handshake steps
+  // Step the handshake
   logic idle;
   logic start;
   logic complete;
@@ -237,7 +237,7 @@ module reg_port_cfg #(
     end
   end
 
-  // Half-order error flag, write 1 to clear
+  // Set and clear the half-order error
   always_ff @(posedge cfg_clk) begin
     if (!reset_n) begin
       port_status_q <= 1'b0;

@@ -37,6 +37,7 @@ module reg_port_core #(
   localparam int LANES = ECHO_LANES + ADJ_LANES;
   localparam logic [31:0] ID_VALUE = 32'h4745_0000 + 32'(16 * ECHO_LANES + ADJ_LANES);
 
+  // Synchronize the request
   logic request_sync;
 
   synchronizer u_request_sync (
@@ -46,7 +47,7 @@ module reg_port_core #(
     .data_out (request_sync)
   );
 
-  // Handshake steps
+  // Track the access steps
   logic decode_q;
   logic coef_request_q;
   logic idle;
@@ -115,8 +116,8 @@ module reg_port_core #(
     end
   end
 
-  // Ready stays low while an access is in flight, so the configuration side never starts a new request
-  // over an old acknowledge.
+  // Hold ready low while an access is in flight. After a configuration reset the cfg_clk side then cannot
+  // start a new request while the core is still finishing the old one.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       ready_q <= 1'b0;
@@ -126,7 +127,7 @@ module reg_port_core #(
     end
   end
 
-  // Control registers
+  // Write the control registers
   logic [1:0] active_set_q;
   logic [8:0] echo_delay_q;
   logic [8:0] adj_delay_q;
@@ -175,7 +176,7 @@ module reg_port_core #(
     end
   end
 
-  // Sticky early-valid bits, write 1 to clear
+  // Collect the early-valid bits
   logic [2:0] status_q;
   logic [2:0] status_clear;
   logic [2:0] status_set;
@@ -193,7 +194,7 @@ module reg_port_core #(
     end
   end
 
-  // Dropped-update counter, cleared by any write
+  // Count dropped updates
   logic [15:0] dropped_q;
   logic        dropped_clear;
 
@@ -212,7 +213,7 @@ module reg_port_core #(
     end
   end
 
-  // Register read value
+  // Select the register read value
   logic [31:0] register_rdata;
 
   always_comb begin

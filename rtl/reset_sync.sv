@@ -17,7 +17,7 @@ module reset_sync (
     stage2_q <= stage1_q;
   end
 
-  // Bypass in scan mode
+  // Pass the pin through in scan mode
   assign reset_n = scan_mode ? reset_pin_n : stage2_q;
 
 endmodule
