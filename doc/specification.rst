@@ -26,8 +26,10 @@ multiplies its ten samples by ten coefficients and accumulates the products. The
 subtracted from the received sample, rounded and saturated to form the output. The error that remains adapts the
 coefficients through a delayed LMS update, one coefficient per lane per frame.
 
-The default build has ``ECHO_LANES = 4`` and ``ADJ_LANES = 2``. The sum is the sizing parameter of the block and
-may be any value from 4 to 8. Extra lanes go to echo first.
+The sum ``ECHO_LANES + ADJ_LANES`` is the sizing parameter of the block and may be any value from 4 to 8. Lanes
+are added to the echo group first and taken from it first, so the adjacent group keeps its two lanes. The build
+has ``ECHO_LANES = 3`` and ``ADJ_LANES = 2``, the count that comes nearest 50,000 placed cells (see the run
+record of the first synthesis), with seven macros in all.
 
 Number formats
 --------------

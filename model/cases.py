@@ -82,6 +82,7 @@ import argparse
 import copy
 import itertools
 import os
+import re
 import shutil
 import sys
 import tempfile
@@ -1032,10 +1033,25 @@ def same_tree(first, second):
     return True
 
 
+def rtl_lane_counts():
+    """Read the lane counts from the defaults of the top's parameters."""
+    top = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "rtl", "guastalla_ec.sv")
+    counts = {}
+    with open(top) as source:
+        for line in source:
+            found = re.search(r"parameter\s+int\s+(ECHO_LANES|ADJ_LANES)\s*=\s*(\d+)", line)
+            if found:
+                counts[found.group(1)] = int(found.group(2))
+    if set(counts) != {"ECHO_LANES", "ADJ_LANES"}:
+        raise SystemExit("cannot read ECHO_LANES and ADJ_LANES from " + top)
+    return counts["ECHO_LANES"], counts["ADJ_LANES"]
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the Guastalla-EC test vectors.")
-    parser.add_argument("--echo-lanes", type=int, default=4)
-    parser.add_argument("--adj-lanes", type=int, default=2)
+    echo_default, adj_default = rtl_lane_counts()
+    parser.add_argument("--echo-lanes", type=int, default=echo_default)
+    parser.add_argument("--adj-lanes", type=int, default=adj_default)
     parser.add_argument("--check", action="store_true", help="compare with tests/cases instead of writing")
     parser.add_argument("--events", action="store_true", help="print what each case exercised")
     parser.add_argument("--only", nargs="*", help="cases to generate")

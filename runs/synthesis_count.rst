@@ -50,3 +50,14 @@ about 1,800 more buffers and 11% more cell area than it started with.
 An earlier synthesis of the same six lanes, before the multiplier change (commit
 0281d8f), gave 44,848 cells and 4,869 flops. An intermediate working copy gave
 56,680 cells.
+
+Lane count
+----------
+
+The build uses five lanes (``ECHO_LANES`` 3, ``ADJ_LANES`` 2). Six lanes give
+about 54,200 cells before placement and about 56,000 after it, before timing
+repair adds hold and setup buffers. Five lanes give about 46,400 and 48,200, so
+they come nearest 50,000 placed cells, and four lanes would come out near
+40,000. The lane is taken from the echo group because extra lanes go to echo
+first, so the adjacent group keeps its two planned lanes. The macro count
+follows the lane count: two history macros and five coefficient macros.
