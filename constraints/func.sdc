@@ -76,10 +76,13 @@ set_input_delay {*}$config_clock -min 0 [get_ports {scan_in[7]}]
 set_output_delay {*}$config_clock -max 8000 [get_ports {scan_out[7]}]
 set_output_delay {*}$config_clock -min 0 [get_ports {scan_out[7]}]
 
-# Time scan_en and scan_mode on clk when the flow leaves them free.
+# Time scan_en and scan_mode as test inputs when the flow leaves them free
 if {[info exists ::flow_scan_free] && $::flow_scan_free} {
-    set_input_delay {*}$core_clock -max 355 [get_ports {scan_en scan_mode}]
-    set_input_delay {*}$core_clock -min 0 [get_ports {scan_en scan_mode}]
+    set_input_delay -clock clk 0 [get_ports {scan_en scan_mode}]
+    # Bound the test inputs to 6 ns, what the tester leaves of the 10 ns shift period. They never switch at the clk rate.
+    set_max_delay -ignore_clock_latency 6000 -from [get_ports {scan_en scan_mode}]
+    # Cut hold on the test inputs, because both sign-off modes hold them constant.
+    set_false_path -hold -from [get_ports {scan_en scan_mode}]
 }
 
 # Bound the clock domain crossings
