@@ -58,8 +58,8 @@ First review
      - The reset bypass mux leaves a live path from ``rst_n`` to every synchronous clear in ``func``, which the
        crossing check rejects.
      - serious
-     - Case analysis on ``scan_mode`` and ``scan_en`` in each mode, and a crossing entry of its own for the
-       bypassed resets in ``shift``.
+     - Case analysis on ``scan_mode`` and ``scan_en`` in each mode. The bypassed resets need no crossing entry in
+       ``shift``, because sign-off only shifts the chains in that mode and does not search it for crossings.
      - ``signoff run --early`` in CI, sign-off item crossings
    * - R7
      - Six stacked coefficient macros with their 2 um halos need 91.2 um and fill the whole core, leaving no
