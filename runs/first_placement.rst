@@ -43,8 +43,9 @@ inputs on ``clk`` with 355 ps of input delay) every worst path runs from
    Endpoint: u_reset_cfg.stage2_q$_DFF_P_
 
 This is not a path of either mode. In ``func`` the enable is held at 0, and in
-``shift`` it has 10 ns. It needs a looser budget in the constraints that the
-flow reads. The flow does not remove it itself.
+``shift`` it has 10 ns. The flow does not remove it itself. The constraints now
+bound ``scan_en`` and ``scan_mode`` to 6 ns when the flow leaves them free, and
+the next run (:doc:`first_repair`) no longer shows these paths.
 
 With ``scan_en`` and ``scan_mode`` held at 0 on the same database, setup at SS
 is -40.3 ps with -689 ps TNS. The worst paths all end at lane product registers

@@ -41,3 +41,14 @@ The records beside this file give the detail.
      - not run
      - not run
      - not run
+   * - :doc:`first_repair`
+     - b9d70ba, 6 lanes
+     - repair (report not written)
+     - 59,167 placed, about 60,600 after repair
+     - 8,658
+     - 60%
+     - -5.9
+     - -8.4
+     - +10.0
+     - not run
+     - not run

@@ -23,17 +23,18 @@ if {![slice_check]} {
 
 estimate_parasitics -placement
 flow_check_constraints
+flow_write 6_repair
+
+# Setup at SS and hold at FF
 set report $flow_out/6_timing.rpt
 report_design_area > $report
-foreach corner {ss ff} {
-  puts ">>> corner $corner"
-  report_worst_slack -max -corner $corner >> $report
-  report_worst_slack -min -corner $corner >> $report
-  report_tns -corner $corner >> $report
-}
-report_checks -corner ss -path_delay max -group_path_count 10 -format end >> $report
-report_checks -corner ff -path_delay min -group_path_count 10 -format end >> $report
-report_checks -corner ss -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 1 >> $report
-report_checks -corner ff -path_delay min -group_path_count 3 -digits 1 >> $report
+report_worst_slack -max >> $report
+report_tns -max >> $report
+report_worst_slack -min >> $report
+report_tns -min >> $report
+report_checks -scenes ss -path_delay max -group_path_count 20 -format end >> $report
+report_checks -scenes ff -path_delay min -group_path_count 20 -format end >> $report
+report_checks -scenes ss -path_delay max -group_path_count 3 -fields {fanout cap slew} -digits 1 >> $report
+report_checks -scenes ff -path_delay min -group_path_count 3 -digits 1 >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
-flow_write 6_repair
+puts "Timing: [exec head -12 $report]"
