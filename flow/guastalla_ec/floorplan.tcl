@@ -103,9 +103,13 @@ dict for {lane inst} $coefficient_macros {
   place_macro -macro_name [$inst getName] -location [list [lindex $column_x [expr {$lane % 2}]] $y] -orientation MY
 }
 
-# Keep the placer's hands off the macros
+# Fix the macros and block their halos for placement
 foreach inst [find_insts fakeram*] {
   $inst setPlacementStatus FIRM
+  set box [$inst getBBox]
+  set halo [expr {int(round($block_macro_halo * $dbu))}]
+  odb::dbBlockage_create $block [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+    [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
 }
 
 # Taps and end caps, the platform's cell and distance
@@ -135,11 +139,13 @@ set die_right [expr {$core_right + $margin}]
 set die_top [expr {$core_top + $margin}]
 set pin_size {0.024 0.24}
 
-# Clock and reset at the southwest corner, configuration clock and reset at the north-west end
-place_pin -pin_name clk -layer M5 -location [list 1.0 0] -pin_size $pin_size
-place_pin -pin_name rst_n -layer M5 -location [list 2.0 0] -pin_size $pin_size
-place_pin -pin_name cfg_clk -layer M5 -location [list 1.0 $die_top] -pin_size $pin_size
-place_pin -pin_name cfg_rst_n -layer M5 -location [list 2.0 $die_top] -pin_size $pin_size
+# Clock and reset at the southwest corner, configuration clock and reset at the north-west end.
+# place_pin centres a pin on its location, so each stands half its length inside the edge.
+set pin_inset [expr {[lindex $pin_size 1] / 2}]
+place_pin -pin_name clk -layer M5 -location [list 1.0 $pin_inset] -pin_size $pin_size
+place_pin -pin_name rst_n -layer M5 -location [list 2.0 $pin_inset] -pin_size $pin_size
+place_pin -pin_name cfg_clk -layer M5 -location [list 1.0 [expr {$die_top - $pin_inset}]] -pin_size $pin_size
+place_pin -pin_name cfg_rst_n -layer M5 -location [list 2.0 [expr {$die_top - $pin_inset}]] -pin_size $pin_size
 
 set middle [expr {$die_top / 2}]
 set echo_top [expr {$echo_y + $history_height}]
