@@ -117,8 +117,12 @@ module guastalla_ec_tb;
     forever #10.0 cfg_clk = ~cfg_clk;
   end
 
-  always @(posedge clk)
+  realtime last_clk_rise = 0.0;
+
+  always @(posedge clk) begin
     edge_count = edge_count + 1;
+    last_clk_rise = $realtime;
+  end
 
   // Bench state
 

@@ -166,40 +166,68 @@ function automatic logic [22:0] pattern(int lane, int word, int half);
   return {word[0], 6'(lane * 9 + half), 16'(16'h5A3C ^ (word * 16'h0101))};
 endfunction
 
+// Wait until the next cfg_clk negedge falls in the given half of the clk period. The request then crosses at
+// the same clk phase in every trial, so that a sweep of whole cycles meets every alignment.
+task automatic align_cfg_phase(input bit upper_half);
+  real next_phase;
+  forever begin
+    @(negedge cfg_clk);
+    next_phase = ($realtime - last_clk_rise + 20.0) / period_ns;
+    next_phase = next_phase - $floor(next_phase);
+    if ((next_phase >= 0.5) == upper_half)
+      break;
+  end
+endtask
+
 // Sweep a received valid in steps of one cycle across coefficient accesses made with the received stream idle
 task automatic frame_start_sweep();
   int lanes;
   logic [31:0] data;
+  logic [22:0] stored[8][10][2];
   lanes = int'(id_value[7:4]) + int'(id_value[3:0]);
 
   // Start from zero coefficients and load set 1, so that every frame gives out its received sample
   @(negedge clk);
   pulse_core_reset(9);
   register_check(ADDR_ID, id_value, '1, "sweep, ID");
-  for (int lane = 0; lane < lanes; lane++)
-    for (int word = 10; word < 20; word++)
-      coefficient_write(lane, word, pattern(lane, word, 0), pattern(lane, word, 1));
+  for (int lane = 0; lane < lanes; lane++) begin
+    for (int word = 0; word < 10; word++) begin
+      stored[lane][word][0] = pattern(lane, word + 10, 0);
+      stored[lane][word][1] = pattern(lane, word + 10, 1);
+      coefficient_write(lane, word + 10, stored[lane][word][0], stored[lane][word][1]);
+    end
+  end
   certain_from = 0;
 
-  // Alternate I-half reads and Q-half writes in each lane, each pair meeting a received valid one cycle later
-  $display("bench: received valids swept across %0d coefficient accesses", SWEEP_STEPS * 2 * lanes);
-  for (int trial = 0; trial < SWEEP_STEPS * 2 * lanes; trial++) begin
+  // Alternate I-half reads and Q-half writes of new values in each lane, each pair meeting a received valid one
+  // cycle later than the last. Run each lane twice with the two halves of the clk phase swapped between reads
+  // and writes, so that one pass of each kind keeps the same crossing delay throughout.
+  $display("bench: received valids swept across %0d coefficient accesses", SWEEP_STEPS * 4 * lanes);
+  for (int trial = 0; trial < SWEEP_STEPS * 4 * lanes; trial++) begin
     int lane;
     int word;
-    lane = trial / (SWEEP_STEPS * 2);
-    word = 10 + (trial / 2) % 10;
+    bit upper_half;
+    lane = trial / (SWEEP_STEPS * 4);
+    word = (trial / 2) % 10;
+    upper_half = (trial / (SWEEP_STEPS * 2)) % 2 == 1;
     if (trial % 2 == 0) begin
+      align_cfg_phase(upper_half);
       own_rx_offset = 2 + (trial / 2) % SWEEP_STEPS;
-      port_access(1'b0, coefficient_address(lane, word, 0), $urandom, data);
-      if (data != {{9{pattern(lane, word, 0)[22]}}, pattern(lane, word, 0)})
-        bench_fail($sformatf("sweep trial %0d: I half of lane %0d word %0d reads %08h", trial, lane, word, data));
-      port_access(1'b0, coefficient_address(lane, word, 1), $urandom, data);
-      if (data != {{9{pattern(lane, word, 1)[22]}}, pattern(lane, word, 1)})
-        bench_fail($sformatf("sweep trial %0d: Q half of lane %0d word %0d reads %08h", trial, lane, word, data));
+      port_access(1'b0, coefficient_address(lane, word + 10, 0), $urandom, data);
+      if (data != {{9{stored[lane][word][0][22]}}, stored[lane][word][0]})
+        bench_fail($sformatf("sweep trial %0d: I half of lane %0d word %0d reads %08h", trial, lane, word + 10,
+                             data));
+      port_access(1'b0, coefficient_address(lane, word + 10, 1), $urandom, data);
+      if (data != {{9{stored[lane][word][1][22]}}, stored[lane][word][1]})
+        bench_fail($sformatf("sweep trial %0d: Q half of lane %0d word %0d reads %08h", trial, lane, word + 10,
+                             data));
     end else begin
-      register_write(coefficient_address(lane, word, 0), {9'h0, pattern(lane, word, 0)});
+      stored[lane][word][0] = stored[lane][word][0] ^ 23'(trial * 37 + 1);
+      stored[lane][word][1] = stored[lane][word][1] ^ 23'(trial * 101 + 3);
+      register_write(coefficient_address(lane, word + 10, 0), {9'h0, stored[lane][word][0]});
+      align_cfg_phase(!upper_half);
       own_rx_offset = 2 + (trial / 2) % SWEEP_STEPS;
-      register_write(coefficient_address(lane, word, 1), {9'h1FF, pattern(lane, word, 1)});
+      register_write(coefficient_address(lane, word + 10, 1), {9'h1FF, stored[lane][word][1]});
     end
     while (pending_captures.size() > 0)
       @(negedge clk);
@@ -214,8 +242,9 @@ task automatic frame_start_sweep();
       if (word < 10 && (part_i != 0 || part_q != 0))
         bench_fail($sformatf("sweep: lane %0d word %0d of the active set reads %06h %06h", lane, word, part_i,
                              part_q));
-      if (word >= 10 && (part_i != pattern(lane, word, 0) || part_q != pattern(lane, word, 1)))
-        bench_fail($sformatf("sweep: lane %0d word %0d reads %06h %06h", lane, word, part_i, part_q));
+      if (word >= 10 && (part_i != stored[lane][word - 10][0] || part_q != stored[lane][word - 10][1]))
+        bench_fail($sformatf("sweep: lane %0d word %0d reads %06h %06h, expected %06h %06h", lane, word, part_i,
+                             part_q, stored[lane][word - 10][0], stored[lane][word - 10][1]));
     end
   end
   register_check(ADDR_DROPPED, 32'h0, '1, "sweep, DROPPED");
