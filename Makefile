@@ -27,7 +27,7 @@ export NUM_THREADS
 SETUP := flow/$(BLOCK)/setup.tcl flow/lib/platform.tcl
 LIBRARY := $(SETUP) flow/lib/flow.tcl
 
-.PHONY: synth floorplan scan slice place repair picture slice-check clean FORCE
+.PHONY: synth floorplan scan slice place repair picture slice-check clean vectors ci FORCE
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -97,5 +97,16 @@ slice-check:
 
 clean:
 	rm -rf $(BUILD)
+
+# Test vectors from the reference model
+vectors:
+	$(PYTHON) model/cases.py
+
+# Later stages, each in a makefile of its own
+-include $(sort $(wildcard flow/mk/*.mk))
+
+# Continuous integration
+ci:
+	bash scripts/ci.sh
 
 FORCE:
