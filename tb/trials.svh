@@ -143,11 +143,16 @@ task automatic coefficient_reset_trial(input int trial);
   register_write(ADDR_PORT_STATUS, 32'h1);
 endtask
 
-// Run received valids on all three streams across the end of initialization after a core reset. Shifts of 0, 4
-// and 8 cycles put the first valid of every stream within 6 cycles of the end in at least one trial.
-task automatic initialization_trial(input int shift);
-  $display("bench: streams across the end of initialization, shifted by %0d cycles", shift);
-  @(negedge clk);
+// Reset the core two cycles after a valid of one stream, then run all three streams across the end of
+// initialization. Shifts of 0, 4 and 8 cycles put the first valid of every stream within 6 cycles of the end in
+// at least one trial, where a protocol check that kept its count through the reset would drop it.
+task automatic initialization_trial(input int stream, input int shift);
+  $display("bench: streams across the end of initialization, reset after stream %0d, shifted by %0d cycles", stream,
+           shift);
+  start_own_streams();
+  while (edge_count + 1 < own_streams_from + 3 * SAMPLE_PERIOD ||
+         (edge_count + 1 - own_streams_from) % SAMPLE_PERIOD != 4 * stream + 2)
+    @(negedge clk);
   pulse_core_reset(12);
   own_streams_from = release_edge + INIT_CYCLES - 55 + shift;
   own_streams_until = own_streams_from + 20 * SAMPLE_PERIOD;
@@ -253,8 +258,12 @@ endtask
 
 task automatic run_trials();
   if (test_name == "reset_core") begin
-    for (int shift = 0; shift < 12; shift += 4)
-      initialization_trial(shift);
+    @(negedge clk);
+    pulse_core_reset(9);
+    register_check(ADDR_ID, id_value, '1, "initialization trials, ID");
+    for (int stream = 0; stream < 3; stream++)
+      for (int shift = 0; shift < 12; shift += 4)
+        initialization_trial(stream, shift);
     for (int trial = 0; trial < 6; trial++)
       core_reset_trial(trial);
   end
