@@ -87,8 +87,7 @@ PICTURE_STAGE ?= $(notdir $(basename $(lastword $(wildcard $(BUILD)/5_place.odb 
 $(BUILD)/layout.png: FORCE
 	@test -n "$(PICTURE_STAGE)" || { echo "no placed database in $(BUILD)"; exit 1; }
 	FLOW_DESIGN=$(BUILD)/$(PICTURE_STAGE).odb $(OPENROAD) -no_init -exit flow/stages/picture.tcl
-	$(KLAYOUT) -zz -r flow/stages/picture.py -rd design=$(FLOW_OUT)/picture.def \
-	  -rd lefs="$$(cat $(BUILD)/picture.lefs)" -rd out=$@
+	$(KLAYOUT) -zz -r flow/stages/picture.py -rd boxes=$(FLOW_OUT)/picture.boxes -rd out=$@
 
 # Slice columns of a database or DEF, for example DESIGN=build/guastalla_ec/6_repair.odb
 DESIGN ?= $(BUILD)/6_repair.odb

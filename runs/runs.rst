@@ -52,3 +52,14 @@ The records beside this file give the detail.
      - +10.0
      - not run
      - not run
+   * - :doc:`five_lane_repair`
+     - b2d86db, 5 lanes
+     - repair and detailed placement
+     - 51,728 placed, 2,128 taps
+     - 7,454
+     - 59%
+     - -11.6
+     - -97.5
+     - +8.8
+     - not run
+     - not run
