@@ -100,6 +100,46 @@ task automatic config_reset_trial(input int trial);
   register_check(ADDR_PORT_STATUS, 32'h0, '1, $sformatf("configuration reset trial %0d, PORT_STATUS", trial));
 endtask
 
+// Hold a write request past its acknowledge and pulse cfg_rst_n. The acknowledge must fall in the reset, and the
+// request still held afterwards runs as a new access with its own acknowledge.
+task automatic held_request_trial(input int trial);
+  logic [31:0] value;
+  int waited;
+  value = 32'h0C0 + 32'(trial);
+  match_parity(trial % 2);
+  $display("bench: configuration reset with the request held past its acknowledge, trial %0d, after %0d requests",
+           trial, requests_raised);
+  @(negedge cfg_clk);
+  reg_write = 1'b1;
+  reg_addr = ADDR_ADJ_DELAY;
+  reg_wdata = value;
+  reg_req = 1'b1;
+  for (int round = 0; round < 2; round++) begin
+    waited = 0;
+    do begin
+      @(negedge cfg_clk);
+      waited++;
+    end while (reg_ack !== 1'b1 && waited < ACK_TIMEOUT);
+    if (reg_ack !== 1'b1) begin
+      bench_fail($sformatf("held request trial %0d: no reg_ack in round %0d", trial, round));
+      break;
+    end
+    if (round == 0) begin
+      #1.0;
+      pulse_config_reset(1'b0);
+    end
+  end
+  reg_req = 1'b0;
+  waited = 0;
+  do begin
+    @(negedge cfg_clk);
+    waited++;
+  end while (reg_ack !== 1'b0 && waited < ACK_TIMEOUT);
+  if (reg_ack !== 1'b0)
+    bench_fail($sformatf("held request trial %0d: reg_ack stays high after reg_req fell", trial));
+  register_check(ADDR_ADJ_DELAY, value, '1, $sformatf("held request trial %0d, ADJ_DELAY", trial));
+endtask
+
 // Pulse cfg_rst_n while the Q half of a coefficient write is in its handshake
 task automatic coefficient_reset_trial(input int trial);
   logic [22:0] old_i;
@@ -274,6 +314,8 @@ task automatic run_trials();
     start_own_streams();
     for (int trial = 0; trial < 6; trial++)
       config_reset_trial(trial);
+    for (int trial = 0; trial < 2; trial++)
+      held_request_trial(trial);
     for (int trial = 0; trial < 2; trial++)
       coefficient_reset_trial(trial);
     stop_own_streams();
