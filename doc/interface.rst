@@ -191,9 +191,9 @@ Where requests meet
        coefficients, initializes for 256 cycles and numbers frames and samples from 0 again. Valids during that
        time are ignored and set no status.
    * - ``rst_n`` alone in mid-handshake
-     - A request that is still high waits for the initialization to end and then runs again with the same held
-       data. ``reg_ack`` rises once for the request. An acknowledge that was already seen on the ``cfg_clk``
-       side stays valid.
+     - A request that has not yet been acknowledged waits for the initialization to end and then runs again
+       with the same held data, and ``reg_ack`` rises once for it. A request whose ``reg_ack`` is already high is
+       complete: ``reg_ack`` stays high until ``reg_req`` falls, and the access is not made again.
    * - ``cfg_rst_n`` alone in traffic
      - The streams are not affected. The core keeps its configuration and coefficients.
    * - ``cfg_rst_n`` alone in mid-handshake
