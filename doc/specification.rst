@@ -306,3 +306,119 @@ You bring the block up in this order:
 #. Start the reference streams, then the received stream.
 
 After a core reset alone the coefficients and registers are lost, so you repeat the sequence from step 2.
+
+Floorplan
+---------
+
+The block is a rectangle twice as wide as it is tall, sized for 54% utilization from the synthesized area. The data
+flows from west to east and the lanes are stacked from north to south. All sizes below come from the five-lane
+synthesis (run record of the first synthesis) and are derived by ``flow/guastalla_ec/floorplan.tcl``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Derivation
+     - Value
+   * - Standard-cell area
+     - synthesized netlist
+     - 5,730 um2
+   * - Macro area
+     - 2 x (8.36 x 42.0) + 5 x (6.08 x 11.2)
+     - 1,043 um2
+   * - Core area
+     - (5,730 + 1,043) / 0.54
+     - 12,542 um2
+   * - Core height
+     - sqrt(12,542 / 2), rounded up to whole rows of 0.27 um
+     - 294 rows, 79.38 um
+   * - Core width
+     - 2 x height
+     - 158.76 um
+   * - Die
+     - core plus a 1.08 um margin on every side
+     - 160.92 x 81.54 um
+   * - North strip
+     - register port logic under the north pins
+     - 10 rows, 2.70 um
+   * - Lane band
+     - (294 - 10) / 5 rows, four rows left at the south edge
+     - 56 rows, 15.12 um
+
+A coefficient macro with its 2 um halo needs 15.2 um, more than one band. The coefficient macros of even and odd
+lanes therefore stand in two columns, so that vertical neighbours in a column are two bands (30.24 um) apart.
+The core is less than 90 um tall, so the two history macros (42 um each) cannot be stacked. The echo history macro
+stands in the west band under the north strip and the adjacent one east of it against the south edge, with a 4 um
+channel between them. Every macro is turned to orientation MY so that its pins, all on the macro's west edge on
+M4, face east toward the logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Contents
+   * - West band (26.7 um)
+     - echo and adjacent history macros, reference input registers next to the west pins, ring control
+   * - Macro columns
+     - lanes 0, 2 and 4 at 30.72 um, lanes 1 and 3 at 40.80 um from the core's west edge
+   * - Lane bands
+     - delay-line columns 1 um east of the macro columns, product columns 24 um and accumulator columns 30 um
+       further east, the select and multiplier logic between them
+   * - East part
+     - reduction, subtraction, output registers next to the east pins, update engine
+   * - North strip
+     - register port and reset logic under the north pins
+
+The delay-line, product and accumulator registers of each lane (316 a lane) are placed by script in bit-ordered
+columns, bit 0 in the lowest row and one flop a row, and are then fixed with their masters kept.
+
+Pins follow the data flow: ``rx_*`` in the middle of the west edge, ``ref_echo_*`` beside the echo history macro
+and ``ref_adj_*`` beside the adjacent one, ``out_*`` in the middle of the east edge, the register port on the
+north edge with ``cfg_clk`` and ``cfg_rst_n`` at its west end, ``clk`` and ``rst_n`` at the southwest corner and the
+scan ports on the south edge.
+
+Clocking and timing budget
+--------------------------
+
+``clk`` has a period of 887.784 ps, 11 cycles of 102.4 Msps. At the slow corner (SS, 0.63 V, 100 C) the setup
+uncertainty of 3% (26.6 ps) and the 5% derate on cells and wires leave about 820 ps of path delay for a cycle.
+The macros have a typical view only and are derated by 10% at every corner, which puts their access time at about
+240 ps and their setup and hold at about 55 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget
+   * - Coefficient read
+     - 240 ps macro access, then a short wire to the coefficient register beside the macro
+   * - Ten-way select
+     - select decoded one cycle ahead, an AND-OR tree across the ten delay columns
+   * - Complex product
+     - Booth partial products of both pairs in one carry-save tree and one carry-propagate adder
+   * - Accumulate
+     - 31-bit add with clear, one cycle
+   * - Received input
+     - 355 ps budget, input register at the west pins, a second register in the east
+   * - Reference inputs
+     - 445 ps budget, input registers at the west pins
+   * - Output
+     - 400 ps budget, output register at the east pins
+   * - Register port
+     - 8 ns (40% of 20 ns) each way, all on ``cfg_clk`` registers
+   * - Crossings
+     - one ``clk`` period, with hold cut
+
+The clock pin stands at the southwest corner. The tree runs from it to the middle of the die and branches to the
+bands, with the macro clock pins on the register tree. Flops and clock buffers are LVT, and clock wires are
+estimated on M5, because the insertion budget of 350 ps leaves no room for RVT buffers across the die. Skew must
+stay within 80 ps over every sink, macro clock pins included, and the port registers must stand near the mean
+arrival, since sign-off allows them 5% of the period or 30 ps.
+
+Power
+-----
+
+The grid has M1 and M2 rails on every row, M5 and M6 straps at a 5.4 um pitch, and M7 and M8 straps at a 10.8 um
+pitch, with the block's supply pins on M8 above the top signal layer M7. The macros connect from their M4 supply
+pins to M5 and M6 in macro grids. Static IR drop must stay within 3% of the supply on each rail, with 1.5 mW for
+each coefficient macro and 0.5 mW for each history macro (8.5 mW for the seven macros).
