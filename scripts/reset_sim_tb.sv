@@ -79,7 +79,7 @@ module reset_sim_tb;
     forever #(CFG_CLK_HALF) cfg_clk = ~cfg_clk;
   end
 
-  // Output watch: the last time each output was unknown, and unknown samples inside the window
+  // Unknown outputs, by time and inside the window
   bit checking;
   realtime release_time;
   realtime last_unknown [0:5];
