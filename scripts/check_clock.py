@@ -92,8 +92,12 @@ def judge_corner(corner, arrivals, report):
             continue
 
         counts = {kind: sum(1 for _, _, sink_kind in sinks if sink_kind == kind) for kind in SINK_KINDS}
-        latest = max(sinks)
-        earliest = min(sinks)
+        # Judge skew over the leaves of the tree, flops and macros. A clock gate's clock pin is a node inside the
+        # tree, which the builder clocks early on purpose, so its arrival is printed but not judged.
+        leaves = [sink for sink in sinks if sink[2] in ("register", "macro")]
+        gates = [arrival for arrival, _, kind in sinks if kind == "clock_gate"]
+        latest = max(leaves)
+        earliest = min(leaves)
         skew = latest[0] - earliest[0]
         mean = statistics.fmean(registers)
         tolerance = max(PORT_SHARE * period, PORT_FLOOR_PS)
@@ -112,6 +116,8 @@ def judge_corner(corner, arrivals, report):
         verdict(skew <= SKEW_LIMIT_PS,
                 f"{clock} skew {skew:.1f} ps (limit {SKEW_LIMIT_PS:.0f}) from {earliest[1]} to {latest[1]}")
         print(f"check_clock:   skew over registers alone {max(registers) - min(registers):.1f} ps")
+        if gates:
+            print(f"check_clock:   clock gate pins from {min(gates):.1f} to {max(gates):.1f} ps, not judged")
         print(f"FIGURE clock_insertion_ps_{clock}_{corner} {latest[0]:.1f}")
         print(f"FIGURE clock_skew_ps_{clock}_{corner} {skew:.1f}")
 
