@@ -246,57 +246,35 @@ module lane #(
     end
   end
 
-  // Radix-8 Booth digits of a 10-bit sample, four digits of {negative, four, three, two, one}
-  function automatic logic [19:0] booth_digits(input logic [9:0] sample);
-    logic [12:0] extended;
-    logic [3:0]  bits;
-    logic [19:0] digits;
+  // Radix-4 Booth digits of a 10-bit sample, five digits of {negative, two, one}
+  function automatic logic [14:0] booth_digits(input logic [9:0] sample);
+    logic [10:0] extended;
+    logic [2:0]  bits;
+    logic [14:0] digits;
 
-    extended = {sample[9], sample[9], sample, 1'b0};
-    for (int digit = 0; digit < 4; digit++) begin
-      bits = extended[3 * digit +: 4];
-      digits[5 * digit +: 5] = {bits[3],
-                                bits == 4'b0111 || bits == 4'b1000,
-                                bits == 4'b0101 || bits == 4'b0110 || bits == 4'b1001 || bits == 4'b1010,
-                                bits == 4'b0011 || bits == 4'b0100 || bits == 4'b1011 || bits == 4'b1100,
-                                bits == 4'b0001 || bits == 4'b0010 || bits == 4'b1101 || bits == 4'b1110};
+    extended = {sample, 1'b0};
+    for (int digit = 0; digit < 5; digit++) begin
+      bits = extended[2 * digit +: 3];
+      digits[3 * digit +: 3] = {bits[2], bits == 3'b011 || bits == 3'b100, bits[1] ^ bits[0]};
     end
     return digits;
   endfunction
 
-  // One partial-product row. The row is inverted for a negative digit (the +1 goes into the correction row) and
-  // its sign bit is inverted, so no sign extension is needed.
-  function automatic logic [26:0] booth_row(input logic [15:0] multiplicand, input logic [17:0] triple,
-                                            input logic [4:0] digit, input logic negate, input int position);
-    logic [18:0] multiple;
-    logic [18:0] signed_multiple;
-    logic        negative;
+  // One partial-product row at bit 2 x position, inverted for a negative digit with its sign bit inverted, so
+  // it needs no sign extension. The +1 that completes the row below is placed in the free bit under this row.
+  function automatic logic [26:0] booth_row(input logic [15:0] multiplicand, input logic [2:0] digit,
+                                            input logic negate, input int position, input logic lower_negative);
+    logic [17:0] multiple;
+    logic [17:0] signed_multiple;
+    logic [26:0] row;
 
-    negative = digit[4] ^ negate;
-    multiple = ({19{digit[0]}} & 19'($signed(multiplicand)))
-             | ({19{digit[1]}} & (19'($signed(multiplicand)) << 1))
-             | ({19{digit[2]}} & 19'($signed(triple)))
-             | ({19{digit[3]}} & (19'($signed(multiplicand)) << 2));
-    signed_multiple = multiple ^ {19{negative}};
-    return 27'({!signed_multiple[18], signed_multiple[17:0]}) << (3 * position);
-  endfunction
-
-  // The +1 of every negative row and the sign-extension constant, as one row
-  function automatic logic [26:0] booth_correction(input logic [19:0] first_digits, input logic [19:0] second_digits,
-                                                   input logic negate_second);
-    logic [26:0] constant;
-    logic [26:0] first_ones;
-    logic [26:0] second_ones;
-
-    constant = '0;
-    first_ones = '0;
-    second_ones = '0;
-    for (int digit = 0; digit < 4; digit++) begin
-      constant = constant - (27'd2 << (18 + 3 * digit));
-      first_ones[3 * digit] = first_digits[5 * digit + 4];
-      second_ones[3 * digit] = second_digits[5 * digit + 4] ^ negate_second;
+    multiple = ({18{digit[0]}} & 18'($signed(multiplicand))) | ({18{digit[1]}} & (18'($signed(multiplicand)) << 1));
+    signed_multiple = multiple ^ {18{digit[2] ^ negate}};
+    row = 27'({!signed_multiple[17], signed_multiple[16:0]}) << (2 * position);
+    if (position > 0) begin
+      row[2 * position - 2] = lower_negative;
     end
-    return constant + first_ones + second_ones;
+    return row;
   endfunction
 
   function automatic logic [53:0] carry_save(input logic [26:0] first, input logic [26:0] second,
@@ -304,14 +282,16 @@ module lane #(
     return {first ^ second ^ third, ((first & second) | (first & third) | (second & third)) << 1};
   endfunction
 
-  // Nine rows in four levels of 3:2 compression and one carry-propagate adder
-  function automatic logic [26:0] sum_rows(input logic [8:0][26:0] rows);
+  // Eleven rows to a sum and a carry vector in five levels of 3:2 compression. Rows 9 and 10 join late, since
+  // row 10 comes straight from the digit registers.
+  function automatic logic [53:0] compress_rows(input logic [10:0][26:0] rows);
     logic [53:0] level1_a;
     logic [53:0] level1_b;
     logic [53:0] level1_c;
     logic [53:0] level2_a;
     logic [53:0] level2_b;
-    logic [53:0] level3;
+    logic [53:0] level3_a;
+    logic [53:0] level3_b;
     logic [53:0] level4;
 
     level1_a = carry_save(rows[0], rows[1], rows[2]);
@@ -319,75 +299,94 @@ module lane #(
     level1_c = carry_save(rows[6], rows[7], rows[8]);
     level2_a = carry_save(level1_a[53:27], level1_a[26:0], level1_b[53:27]);
     level2_b = carry_save(level1_b[26:0], level1_c[53:27], level1_c[26:0]);
-    level3 = carry_save(level2_a[53:27], level2_a[26:0], level2_b[53:27]);
-    level4 = carry_save(level3[53:27], level3[26:0], level2_b[26:0]);
-    return level4[53:27] + level4[26:0];
+    level3_a = carry_save(rows[9], rows[10], level2_a[26:0]);
+    level3_b = carry_save(level2_a[53:27], level2_b[53:27], level2_b[26:0]);
+    level4 = carry_save(level3_b[53:27], level3_b[26:0], level3_a[53:27]);
+    return carry_save(level4[53:27], level4[26:0], level3_a[26:0]);
   endfunction
 
-  // Coefficient registers: the upper 16 bits of each part and their triples for the radix-8 rows. The triples
-  // are added behind the macro access, where the cycle has room.
-  logic [15:0] read_re;
-  logic [15:0] read_im;
-  logic [31:0] coefficient_q;
-  logic [17:0] triple_re_q;
-  logic [17:0] triple_im_q;
+  // Sign-extension constant of both products, -2 x (2^17 + 2^19 + ... + 2^25) mod 2^27, in the free top bits of
+  // row 0
+  localparam logic [26:0] SIGN_CONSTANT = 27'h2ac0000;
 
-  assign read_re = read_word[45:30];
-  assign read_im = read_word[22:7];
+  // Coefficient register at the macro pins, the upper 16 bits of each part
+  logic [31:0] coefficient_q;
 
   always_ff @(posedge pipeline_clk) begin
-    coefficient_q <= {read_re, read_im};
-    triple_re_q <= 18'($signed(read_re)) + (18'($signed(read_re)) << 1);
-    triple_im_q <= 18'($signed(read_im)) + (18'($signed(read_im)) << 1);
+    coefficient_q <= {read_word[45:30], read_word[22:7]};
   end
 
   // Reference register, held as Booth digits
-  logic [19:0] digits_re_q;
-  logic [19:0] digits_im_q;
+  logic [14:0] digits_re_q;
+  logic [14:0] digits_im_q;
 
   always_ff @(posedge pipeline_clk) begin
     digits_re_q <= booth_digits(selected_sample[19:10]);
     digits_im_q <= booth_digits(selected_sample[9:0]);
   end
 
-  // Complex product: p_re = c_re u_re - c_im u_im and p_im = c_re u_im + c_im u_re
-  logic [8:0][26:0] rows_re;
-  logic [8:0][26:0] rows_im;
+  // Complex product p_re = c_re u_re - c_im u_im and p_im = c_re u_im + c_im u_re. The two negative-row
+  // corrections of the top digits share bit 8, so row 10 holds their sum.
+  logic [15:0]       coefficient_re;
+  logic [15:0]       coefficient_im;
+  logic [10:0][26:0] rows_re;
+  logic [10:0][26:0] rows_im;
+  logic              top_negative_re;
+  logic              top_negative_im;
+
+  assign coefficient_re = coefficient_q[31:16];
+  assign coefficient_im = coefficient_q[15:0];
+  assign top_negative_re = digits_re_q[14];
+  assign top_negative_im = digits_im_q[14];
 
   always_comb begin
-    for (int digit = 0; digit < 4; digit++) begin
-      rows_re[digit] = booth_row(coefficient_q[31:16], triple_re_q, digits_re_q[5 * digit +: 5], 1'b0, digit);
-      rows_re[4 + digit] = booth_row(coefficient_q[15:0], triple_im_q, digits_im_q[5 * digit +: 5], 1'b1, digit);
-      rows_im[digit] = booth_row(coefficient_q[31:16], triple_re_q, digits_im_q[5 * digit +: 5], 1'b0, digit);
-      rows_im[4 + digit] = booth_row(coefficient_q[15:0], triple_im_q, digits_re_q[5 * digit +: 5], 1'b0, digit);
+    for (int digit = 0; digit < 5; digit++) begin
+      rows_re[digit] = booth_row(coefficient_re, digits_re_q[3 * digit +: 3], 1'b0, digit,
+                                 digit > 0 ? digits_re_q[3 * digit - 1] : 1'b0);
+      rows_re[5 + digit] = booth_row(coefficient_im, digits_im_q[3 * digit +: 3], 1'b1, digit,
+                                     digit > 0 ? !digits_im_q[3 * digit - 1] : 1'b0);
+      rows_im[digit] = booth_row(coefficient_re, digits_im_q[3 * digit +: 3], 1'b0, digit,
+                                 digit > 0 ? digits_im_q[3 * digit - 1] : 1'b0);
+      rows_im[5 + digit] = booth_row(coefficient_im, digits_re_q[3 * digit +: 3], 1'b0, digit,
+                                     digit > 0 ? digits_re_q[3 * digit - 1] : 1'b0);
     end
-    rows_re[8] = booth_correction(digits_re_q, digits_im_q, 1'b1);
-    rows_im[8] = booth_correction(digits_im_q, digits_re_q, 1'b0);
+    rows_re[0][26:18] = SIGN_CONSTANT[26:18];
+    rows_im[0][26:18] = SIGN_CONSTANT[26:18];
+    rows_re[10] = 27'({top_negative_re && !top_negative_im, top_negative_re ^ !top_negative_im}) << 8;
+    rows_im[10] = 27'({top_negative_im && top_negative_re, top_negative_im ^ top_negative_re}) << 8;
   end
 
-  logic signed [26:0] product_re_q;
-  logic signed [26:0] product_im_q;
+  // Product registers in carry-save form. The final carry-propagate add is done in the accumulate stage, which
+  // has room for it, so the product stage is only the row select and the compression tree.
+  logic [26:0] product_re_q;
+  logic [26:0] product_im_q;
+  logic [26:0] product_re_carry_q;
+  logic [26:0] product_im_carry_q;
 
   always_ff @(posedge pipeline_clk) begin
-    product_re_q <= sum_rows(rows_re);
-    product_im_q <= sum_rows(rows_im);
+    {product_re_q, product_re_carry_q} <= compress_rows(rows_re);
+    {product_im_q, product_im_carry_q} <= compress_rows(rows_im);
   end
 
   // Accumulate, cleared by the first product at E5
+  logic signed [26:0] product_re;
+  logic signed [26:0] product_im;
   logic signed [30:0] accumulator_re_q;
   logic signed [30:0] accumulator_im_q;
   logic               first_product;
 
+  assign product_re = product_re_q + product_re_carry_q;
+  assign product_im = product_im_q + product_im_carry_q;
   assign first_product = phase_q == 4'd4;
 
   always_ff @(posedge pipeline_clk) begin
     if (first_product) begin
-      accumulator_re_q <= 31'(product_re_q);
-      accumulator_im_q <= 31'(product_im_q);
+      accumulator_re_q <= 31'(product_re);
+      accumulator_im_q <= 31'(product_im);
     end
     else begin
-      accumulator_re_q <= accumulator_re_q + 31'(product_re_q);
-      accumulator_im_q <= accumulator_im_q + 31'(product_im_q);
+      accumulator_re_q <= accumulator_re_q + 31'(product_re);
+      accumulator_im_q <= accumulator_im_q + 31'(product_im);
     end
   end
 

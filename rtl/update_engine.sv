@@ -60,52 +60,128 @@ module update_engine #(
     end
   end
 
-  logic [19:0] sample_q;
+  // Radix-4 Booth digits of a 10-bit sample, five digits of {negative, two, one}
+  function automatic logic [14:0] booth_digits(input logic [9:0] sample);
+    logic [10:0] extended;
+    logic [2:0]  bits;
+    logic [14:0] digits;
+
+    extended = {sample, 1'b0};
+    for (int digit = 0; digit < 5; digit++) begin
+      bits = extended[2 * digit +: 3];
+      digits[3 * digit +: 3] = {bits[2], bits == 3'b011 || bits == 3'b100, bits[1] ^ bits[0]};
+    end
+    return digits;
+  endfunction
+
+  // Register the sample as Booth digits
+  logic [14:0] digits_re_q;
+  logic [14:0] digits_im_q;
   logic [2:0]  sample_lane_q;
   logic        sample_valid_q;
 
   always_ff @(posedge clk) begin
     if (selecting) begin
-      sample_q <= lane_sample;
+      digits_re_q <= booth_digits(lane_sample[19:10]);
+      digits_im_q <= booth_digits(lane_sample[9:0]);
       sample_lane_q <= lane_q;
     end
   end
 
-  // Products e x conj(x), one cycle for the four 12x10 products and one for their sums
-  logic signed [9:0]  sample_re;
-  logic signed [9:0]  sample_im;
-  logic signed [21:0] product_re_re_q;
-  logic signed [21:0] product_im_im_q;
-  logic signed [21:0] product_im_re_q;
-  logic signed [21:0] product_re_im_q;
-  logic [2:0]         product_lane_q;
-  logic               product_valid_q;
+  // One partial-product row of the error, in the same form as the lane's rows
+  function automatic logic [22:0] booth_row(input logic [11:0] multiplicand, input logic [2:0] digit,
+                                            input logic negate, input int position, input logic lower_negative);
+    logic [13:0] multiple;
+    logic [13:0] signed_multiple;
+    logic [22:0] row;
 
-  assign sample_re = sample_q[19:10];
-  assign sample_im = sample_q[9:0];
+    multiple = ({14{digit[0]}} & 14'($signed(multiplicand))) | ({14{digit[1]}} & (14'($signed(multiplicand)) << 1));
+    signed_multiple = multiple ^ {14{digit[2] ^ negate}};
+    row = 23'({!signed_multiple[13], signed_multiple[12:0]}) << (2 * position);
+    if (position > 0) begin
+      row[2 * position - 2] = lower_negative;
+    end
+    return row;
+  endfunction
+
+  function automatic logic [45:0] carry_save(input logic [22:0] first, input logic [22:0] second,
+                                             input logic [22:0] third);
+    return {first ^ second ^ third, ((first & second) | (first & third) | (second & third)) << 1};
+  endfunction
+
+  function automatic logic [45:0] compress_rows(input logic [10:0][22:0] rows);
+    logic [45:0] level1_a;
+    logic [45:0] level1_b;
+    logic [45:0] level1_c;
+    logic [45:0] level2_a;
+    logic [45:0] level2_b;
+    logic [45:0] level3_a;
+    logic [45:0] level3_b;
+    logic [45:0] level4;
+
+    level1_a = carry_save(rows[0], rows[1], rows[2]);
+    level1_b = carry_save(rows[3], rows[4], rows[5]);
+    level1_c = carry_save(rows[6], rows[7], rows[8]);
+    level2_a = carry_save(level1_a[45:23], level1_a[22:0], level1_b[45:23]);
+    level2_b = carry_save(level1_b[22:0], level1_c[45:23], level1_c[22:0]);
+    level3_a = carry_save(rows[9], rows[10], level2_a[22:0]);
+    level3_b = carry_save(level2_a[45:23], level2_b[45:23], level2_b[22:0]);
+    level4 = carry_save(level3_b[45:23], level3_b[22:0], level3_a[45:23]);
+    return carry_save(level4[45:23], level4[22:0], level3_a[22:0]);
+  endfunction
+
+  // Sign-extension constant of both products, -2 x (2^13 + 2^15 + ... + 2^21) mod 2^23
+  localparam logic [22:0] SIGN_CONSTANT = 23'h2ac000;
+
+  // g = e x conj(x): g_re = e_re x_re + e_im x_im and g_im = e_im x_re - e_re x_im, in carry-save form
+  logic [10:0][22:0] rows_re;
+  logic [10:0][22:0] rows_im;
+  logic              top_negative_re;
+  logic              top_negative_im;
+
+  assign top_negative_re = digits_re_q[14];
+  assign top_negative_im = digits_im_q[14];
+
+  always_comb begin
+    for (int digit = 0; digit < 5; digit++) begin
+      rows_re[digit] = booth_row(error_re_q, digits_re_q[3 * digit +: 3], 1'b0, digit,
+                                 digit > 0 ? digits_re_q[3 * digit - 1] : 1'b0);
+      rows_re[5 + digit] = booth_row(error_im_q, digits_im_q[3 * digit +: 3], 1'b0, digit,
+                                     digit > 0 ? digits_im_q[3 * digit - 1] : 1'b0);
+      rows_im[digit] = booth_row(error_im_q, digits_re_q[3 * digit +: 3], 1'b0, digit,
+                                 digit > 0 ? digits_re_q[3 * digit - 1] : 1'b0);
+      rows_im[5 + digit] = booth_row(error_re_q, digits_im_q[3 * digit +: 3], 1'b1, digit,
+                                     digit > 0 ? !digits_im_q[3 * digit - 1] : 1'b0);
+    end
+    rows_re[0][22:14] = SIGN_CONSTANT[22:14];
+    rows_im[0][22:14] = SIGN_CONSTANT[22:14];
+    rows_re[10] = 23'({top_negative_re && top_negative_im, top_negative_re ^ top_negative_im}) << 8;
+    rows_im[10] = 23'({top_negative_re && !top_negative_im, top_negative_re ^ !top_negative_im}) << 8;
+  end
+
+  logic [22:0] gradient_re_q;
+  logic [22:0] gradient_im_q;
+  logic [22:0] gradient_re_carry_q;
+  logic [22:0] gradient_im_carry_q;
+  logic [2:0]  product_lane_q;
+  logic        product_valid_q;
 
   always_ff @(posedge clk) begin
     if (sample_valid_q) begin
-      product_re_re_q <= error_re_q * sample_re;
-      product_im_im_q <= error_im_q * sample_im;
-      product_im_re_q <= error_im_q * sample_re;
-      product_re_im_q <= error_re_q * sample_im;
+      {gradient_re_q, gradient_re_carry_q} <= compress_rows(rows_re);
+      {gradient_im_q, gradient_im_carry_q} <= compress_rows(rows_im);
       product_lane_q <= sample_lane_q;
     end
   end
 
+  // Resolve the carries
   logic [45:0] gradient_q;
   logic [2:0]  gradient_lane_q;
   logic        gradient_valid_q;
-  logic signed [22:0] gradient_re;
-  logic signed [22:0] gradient_im;
-
-  assign gradient_re = 23'(product_re_re_q) + 23'(product_im_im_q);
-  assign gradient_im = 23'(product_im_re_q) - 23'(product_re_im_q);
 
   always_ff @(posedge clk) begin
     if (product_valid_q) begin
-      gradient_q <= {gradient_re, gradient_im};
+      gradient_q <= {gradient_re_q + gradient_re_carry_q, gradient_im_q + gradient_im_carry_q};
       gradient_lane_q <= product_lane_q;
     end
   end
