@@ -28,8 +28,8 @@ coefficients through a delayed LMS update, one coefficient per lane per frame.
 
 The sum ``ECHO_LANES + ADJ_LANES`` is the sizing parameter of the block and may be any value from 4 to 8. Lanes
 are added to the echo group first and taken from it first, so the adjacent group keeps its two lanes. The build
-has ``ECHO_LANES = 3`` and ``ADJ_LANES = 2``, the count that comes nearest 50,000 placed cells (see the run
-record of the first synthesis), with seven macros in all.
+has ``ECHO_LANES = 4`` and ``ADJ_LANES = 2``, the count that comes nearest 50,000 placed cells (see the run
+record of the first synthesis), with eight macros in all.
 
 Number formats
 --------------
@@ -311,8 +311,8 @@ Floorplan
 ---------
 
 The block is a rectangle twice as wide as it is tall, sized for 54% utilization from the synthesized area. The data
-flows from west to east and the lanes are stacked from north to south. All sizes below come from the five-lane
-synthesis (run record of the first synthesis) and are derived by ``flow/guastalla_ec/floorplan.tcl``.
+flows from west to east and the lanes are stacked from north to south. The sizes below are derived by
+``flow/guastalla_ec/floorplan.tcl`` from the synthesized area of the six-lane build.
 
 .. list-table::
    :header-rows: 1

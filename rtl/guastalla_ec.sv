@@ -1,7 +1,7 @@
 // Guastalla-EC top
 
 module guastalla_ec #(
-  parameter int ECHO_LANES = 3,
+  parameter int ECHO_LANES = 4,
   parameter int ADJ_LANES = 2
 ) (
   input  logic        clk,

@@ -54,10 +54,36 @@ An earlier synthesis of the same six lanes, before the multiplier change (commit
 Lane count
 ----------
 
-The build uses five lanes (``ECHO_LANES`` 3, ``ADJ_LANES`` 2). Six lanes give
-about 54,200 cells before placement and about 56,000 after it, before timing
-repair adds hold and setup buffers. Five lanes give about 46,400 and 48,200, so
-they come nearest 50,000 placed cells, and four lanes would come out near
-40,000. The lane is taken from the echo group because extra lanes go to echo
-first, so the adjacent group keeps its two planned lanes. The macro count
-follows the lane count: two history macros and five coefficient macros.
+The lane count was first set to five (``ECHO_LANES`` 3, ``ADJ_LANES`` 2,
+commit b2d86db) from the counts above: six lanes gave about 54,200 cells before
+placement and 56,000 after it, five lanes about 46,400 and 48,200.
+
+The lane and update-engine products then moved to carry-save form (commit
+ba4a3ff), which took about 1,300 cells out of each lane. Synthesis of that RTL
+with ``make synth`` gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 6 lanes (4 + 2)
+     - 5 lanes (3 + 2)
+   * - Standard cells
+     - 46,062
+     - 40,149
+   * - Flops
+     - 5,041
+     - 4,406
+   * - Clock gates
+     - 12
+     - 10
+   * - Macros
+     - 8
+     - 7
+
+The five-lane placement and repair of the earlier RTL grew from 48,299
+synthesized to 51,728 placed cells, 7% more. At that rate six lanes place at
+about 49,300 cells and five at about 43,000, so the build returns to six lanes,
+the plan's four echo and two adjacent lanes with eight macros (commit after
+ba4a3ff that sets ``ECHO_LANES`` back to 4). The placed count of the next run
+confirms or corrects this.

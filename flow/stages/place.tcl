@@ -12,6 +12,10 @@ global_placement -timing_driven -density $block_place_density \
   -pad_left $block_place_padding -pad_right $block_place_padding
 
 slice_keep_masters
+
+# Legalize, so the placed database keeps the macro halos and the taps' rows
+detailed_placement
+check_placement -verbose
 estimate_parasitics -placement
 flow_check_constraints
 report_design_area
