@@ -1,13 +1,13 @@
 # Slice columns
 
 # Column order from west to east
-set slice_groups {delay_line_q product_re_q product_im_q accumulator_re_q accumulator_im_q}
+set slice_groups {delay_line_q product_re_q product_re_carry_q product_im_q product_im_carry_q accumulator_re_q accumulator_im_q}
 
 # Scripted registers of every lane: dict lane -> column -> bit -> inst.
 # Delay-line columns are named delay_line_q.SAMPLE.
 proc slice_registers {} {
   set registers {}
-  set pattern {^gen_lane\\?\[([0-9]+)\\?\]\.u_lane\.(delay_line_q|product_re_q|product_im_q|accumulator_re_q|accumulator_im_q)((\\?\[[0-9]+\\?\])+)}
+  set pattern {^gen_lane\\?\[([0-9]+)\\?\]\.u_lane\.(delay_line_q|product_re_q|product_re_carry_q|product_im_q|product_im_carry_q|accumulator_re_q|accumulator_im_q)((\\?\[[0-9]+\\?\])+)}
   foreach inst [[ord::get_db_block] getInsts] {
     if {![regexp $pattern [$inst getName] -> lane group indices]} {
       continue

@@ -14,7 +14,7 @@ proc picture_group {inst} {
     if {[string match TAPCELL* $cell] || [string match FILLER* $cell] || [string match DECAP* $cell]} {
         return skip
     }
-    if {[regexp {^gen_lane\[\d+\]\.u_lane\.(delay_line_q|product_re_q|product_im_q|accumulator_re_q|accumulator_im_q)} $name]} {
+    if {[regexp {^gen_lane\[\d+\]\.u_lane\.(delay_line_q|product_re_q|product_re_carry_q|product_im_q|product_im_carry_q|accumulator_re_q|accumulator_im_q)} $name]} {
         return slice
     }
     if {[string match *DFF* $cell] || [string match SDF* $cell]} {
