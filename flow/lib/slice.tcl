@@ -232,7 +232,13 @@ proc slice_check {} {
     foreach column [slice_columns $lane_registers] {
       set bits [dict get $lane_registers $column]
       set expected [lsort -integer [dict keys $bits]]
-      if {[lindex $expected 0] != 0 || [lindex $expected end] != [llength $expected] - 1} {
+      # The lowest carry bits of a carry-save product are constant and synthesis removes them, so a carry
+      # column may start above bit 0. Every column must be gapless.
+      set lowest 0
+      if {[string match *_carry_q $column]} {
+        set lowest [lindex $expected 0]
+      }
+      if {[lindex $expected 0] != $lowest || [lindex $expected end] - $lowest != [llength $expected] - 1} {
         lappend errors "lane $lane $column has bits $expected"
       }
       set column_x ""
