@@ -322,31 +322,31 @@ flows from west to east and the lanes are stacked from north to south. The sizes
      - Value
    * - Standard-cell area
      - synthesized netlist
-     - 5,730 um2
+     - 5,761 um2
    * - Macro area
-     - 2 x (8.36 x 42.0) + 5 x (6.08 x 11.2)
-     - 1,043 um2
+     - 2 x (8.36 x 42.0) + 6 x (6.08 x 11.2)
+     - 1,111 um2
    * - Core area
-     - (5,730 + 1,043) / 0.54
-     - 12,542 um2
+     - (5,761 + 1,111) / 0.54
+     - 12,726 um2
    * - Core height
-     - sqrt(12,542 / 2), rounded up to whole rows of 0.27 um
-     - 294 rows, 79.38 um
+     - sqrt(12,726 / 2), rounded up to whole rows of 0.27 um
+     - 296 rows, 79.92 um
    * - Core width
      - 2 x height
-     - 158.76 um
+     - 159.84 um
    * - Die
      - core plus a 1.08 um margin on every side
-     - 160.92 x 81.54 um
+     - 162.00 x 82.08 um
    * - North strip
      - register port logic under the north pins
      - 10 rows, 2.70 um
    * - Lane band
-     - (294 - 10) / 5 rows, four rows left at the south edge
-     - 56 rows, 15.12 um
+     - (296 - 10) / 6 rows, four rows left at the south edge
+     - 47 rows, 12.69 um
 
 A coefficient macro with its 2 um halo needs 15.2 um, more than one band. The coefficient macros of even and odd
-lanes therefore stand in two columns, so that vertical neighbours in a column are two bands (30.24 um) apart.
+lanes therefore stand in two columns, so that vertical neighbours in a column are two bands (25.38 um) apart.
 The core is less than 90 um tall, so the two history macros (42 um each) cannot be stacked. The echo history macro
 stands in the west band under the north strip and the adjacent one east of it against the south edge, with a 4 um
 channel between them. Every macro is turned to orientation MY so that its pins, all on the macro's west edge on
@@ -360,7 +360,7 @@ M4, face east toward the logic.
    * - West band (26.7 um)
      - echo and adjacent history macros, reference input registers next to the west pins, ring control
    * - Macro columns
-     - lanes 0, 2 and 4 at 30.72 um, lanes 1 and 3 at 40.80 um from the core's west edge
+     - lanes 0, 2 and 4 at 30.72 um, lanes 1, 3 and 5 at 40.80 um from the core's west edge
    * - Lane bands
      - delay-line columns 1 um east of the macro columns, product columns 24 um and accumulator columns 30 um
        further east, the select and multiplier logic between them
@@ -369,8 +369,9 @@ M4, face east toward the logic.
    * - North strip
      - register port and reset logic under the north pins
 
-The delay-line, product and accumulator registers of each lane (316 a lane) are placed by script in bit-ordered
-columns, bit 0 in the lowest row and one flop a row, and are then fixed with their masters kept.
+The delay-line, product and accumulator registers of each lane (364 a lane, the product in carry-save form) are
+placed by script in bit-ordered columns, bit 0 in the lowest row and one flop a row, and are then fixed with their
+masters kept. The carry halves of the products start at bit 3, because their lower bits are constant.
 
 Pins follow the data flow: ``rx_*`` in the middle of the west edge, ``ref_echo_*`` beside the echo history macro
 and ``ref_adj_*`` beside the adjacent one, ``out_*`` in the middle of the east edge, the register port on the
@@ -421,4 +422,4 @@ Power
 The grid has M1 and M2 rails on every row, M5 and M6 straps at a 5.4 um pitch, and M7 and M8 straps at a 10.8 um
 pitch, with the block's supply pins on M8 above the top signal layer M7. The macros connect from their M4 supply
 pins to M5 and M6 in macro grids. Static IR drop must stay within 3% of the supply on each rail, with 1.5 mW for
-each coefficient macro and 0.5 mW for each history macro (8.5 mW for the seven macros).
+each coefficient macro and 0.5 mW for each history macro (10 mW for the eight macros).

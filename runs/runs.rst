@@ -63,3 +63,14 @@ The records beside this file give the detail.
      - +8.8
      - not run
      - not run
+   * - :doc:`six_lane_repair`
+     - c04ac5b, 6 lanes, carry-save products
+     - repair and detailed placement
+     - 46,705 placed, 2,202 taps
+     - 7,428
+     - 58%
+     - +12.5
+     - 0
+     - +8.3
+     - not run
+     - not run

@@ -84,6 +84,6 @@ with ``make synth`` gave:
 The five-lane placement and repair of the earlier RTL grew from 48,299
 synthesized to 51,728 placed cells, 7% more. At that rate six lanes place at
 about 49,300 cells and five at about 43,000, so the build returns to six lanes,
-the plan's four echo and two adjacent lanes with eight macros (commit after
-ba4a3ff that sets ``ECHO_LANES`` back to 4). The placed count of the next run
-confirms or corrects this.
+the plan's four echo and two adjacent lanes with eight macros (commit ef494a8).
+The placed run recorded in :doc:`six_lane_repair` gave 46,705 cells before the
+clock tree, against about 53,600 for seven lanes, so six lanes stand.
