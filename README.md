@@ -1,0 +1,74 @@
+# Guastalla-EC
+
+Guastalla-EC is a full-duplex echo and adjacent-leakage canceller for one 96 MHz upstream OFDMA channel of a
+DOCSIS cable node. It removes the echo of the node's own overlapping downstream sub-band and the leakage of the
+adjacent one from the received upstream samples, with adaptive complex FIR filters (four echo lanes and two
+leakage lanes of ten taps each, adapted by delayed LMS). It is hardened as one flat block in ASAP7 with a core
+clock of 1.1264 GHz, 11 cycles for each sample at 102.4 Msps, and a 50 MHz register port.
+
+![Placed layout](runs/layout_placed.png)
+
+The design is not signed off. The flow ends at timing repair and detailed placement, and the open sign-off items
+are listed in `signoff/pending`.
+
+## Targets and results
+
+Figures come from the run named in each row; the run records are in `runs/`.
+
+| Target | Limit | Result | Run |
+| --- | --- | --- | --- |
+| Core clock `clk` | 887.784 ps (1.1264 GHz) | setup met at SS after placement, +12.5 ps (estimated parasitics, no clock tree) | `runs/six_lane_repair.rst`, commit c04ac5b |
+| Placed setup WNS at SS | no worse than -44 ps | +12.5 ps, TNS 0 | same |
+| Hold at FF | met | +8.3 ps after repair | same |
+| Throughput (`bench_cycles_per_sample`) | at most 11 | 11 | bench run `test=workload`, commit cd46c53 |
+| Latency (`bench_latency_cycles`) | at most 20 | 18 | same |
+| Placed cells | about 50,000 | 46,705 standard cells and 8 macros before the clock tree | `runs/six_lane_repair.rst` |
+| Starting utilization | 54% | 53.8% at the floorplan, 58% after repair | same |
+| Outline | 2:1 rectangle | 162.00 x 82.08 um die, 159.84 x 79.92 um core | same |
+| SLVT share | at most 25% | 0% (LVT only) | same |
+| Clock insertion and skew | at most 350 ps, within 80 ps | not built yet | |
+| Signal routing | M1 to M7 | not routed yet | |
+| Static IR drop | within 3% per rail | not run yet | |
+
+The lane count (six, the plan's four echo and two adjacent lanes) is the one that comes nearest 50,000 placed cells;
+`runs/synthesis_count.rst` gives the counts behind it.
+
+## Layout of the repository
+
+| Folder | Contents |
+| --- | --- |
+| `rtl/` | SystemVerilog RTL, one module per file, top `guastalla_ec` |
+| `tb/` | self-checking top-level testbench and the SRAM models it uses |
+| `model/` | bit-exact reference model and the vector generator |
+| `tests/cases/` | vectors written by `model/cases.py` |
+| `constraints/` | SDC for the modes `func` and `shift` |
+| `flow/` | Tcl flow library and the block's setup, floorplan, clock and ECO files |
+| `scripts/` | the project's own checks |
+| `signoff/` | sign-off configuration, locked limits and the list of open items |
+| `doc/` | specification, interface description and design review |
+| `runs/` | runs table and run records |
+
+## Tools
+
+You need these tools on the path: `signoff` (the project's sign-off command, required), Verilator 5, Yosys with
+`read_slang`, OpenROAD, KLayout and Python 3. The flow uses the ASAP7 platform of OpenROAD-flow-scripts where it
+is installed (`$FLOW_HOME/platforms/asap7`).
+
+## Build and test
+
+The test command is
+
+    make ci
+
+It runs `signoff run signoff/guastalla_ec.toml --only lock,design,bench,mutants`, the flow from synthesis
+through global placement, `signoff run --early` on the placed database and the floorplan check. Other targets:
+
+| Target | Does |
+| --- | --- |
+| `make vectors` | rewrites `tests/cases/` from the model |
+| `make synth` | synthesis |
+| `make place` | floorplan, grid, scan flop swap, slice placement, global placement |
+| `make repair` | timing repair at SS and FF and detailed placement |
+| `make picture` | layout picture of the placed design |
+
+`build/` holds every generated file and can be a link to a cache folder.
