@@ -32,7 +32,7 @@ step model_checks python3 model/test_model.py
 step vectors_current python3 model/cases.py --check
 
 # Run the testbench and the mutants under sign-off
-step function signoff run signoff/guastalla_ec.toml --only lock,design,bench,mutants -j 8 --out build/signoff/ci_function
+step function signoff run signoff/guastalla_ec.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_function
 
 # Run the flow through global placement
 step flow make place NUM_THREADS=8

@@ -60,7 +60,7 @@ The test command is
 
     make ci
 
-It runs `signoff run signoff/guastalla_ec.toml --only lock,design,bench,mutants`, the flow from synthesis
+It runs `signoff run signoff/guastalla_ec.toml --only lock,design,bench,coverage,mutants`, the flow from synthesis
 through global placement, `signoff run --early` on the placed database and the floorplan check. Other targets:
 
 | Target | Does |
