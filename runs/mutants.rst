@@ -3,7 +3,7 @@ Mutants and coverage
 
 ``signoff run signoff/guastalla_ec.toml --only lock,design,bench,coverage,mutants``
 on the six-lane RTL (commit ef494a8, the bench of commit 52d28cb) passed both
-checks. The bench caught 26 or more of the 30 mutants drawn over all modules and
+checks. The bench caught 27 of the 30 mutants drawn over all modules and
 19 of the 20 drawn in control logic. Coverage over all eleven runs reached 100%
 of lines and 99.6% of branches.
 
