@@ -432,19 +432,24 @@ module lane #(
   // for every S from 0 to 15, so the rounding costs no second carry chain.
   logic signed [22:0] captured_re;
   logic signed [22:0] captured_im;
-  logic signed [23:0] half_term_re;
-  logic signed [23:0] half_term_im;
+  logic signed [23:0] half_term_re_q;
+  logic signed [23:0] half_term_im_q;
   logic signed [23:0] sum_re;
   logic signed [23:0] sum_im;
   logic [22:0]        updated_re;
   logic [22:0]        updated_im;
 
+  // Shift the term a cycle ahead of the add. The last lane's term arrives at E8 and the next frame's term at
+  // E12 at the earliest, and the step holds for the whole frame, so the shifted term is settled from E9 to E11.
+  always_ff @(posedge pipeline_clk) begin
+    half_term_re_q <= $signed({term_q[45:23], 1'b0}) >>> frame_step;
+    half_term_im_q <= $signed({term_q[22:0], 1'b0}) >>> frame_step;
+  end
+
   assign captured_re = captured_word_q[45:23];
   assign captured_im = captured_word_q[22:0];
-  assign half_term_re = $signed({term_q[45:23], 1'b0}) >>> frame_step;
-  assign half_term_im = $signed({term_q[22:0], 1'b0}) >>> frame_step;
-  assign sum_re = 24'(($signed({captured_re, 1'b1}) + 25'(half_term_re)) >>> 1);
-  assign sum_im = 24'(($signed({captured_im, 1'b1}) + 25'(half_term_im)) >>> 1);
+  assign sum_re = 24'(($signed({captured_re, 1'b1}) + 25'(half_term_re_q)) >>> 1);
+  assign sum_im = 24'(($signed({captured_im, 1'b1}) + 25'(half_term_im_q)) >>> 1);
 
   // Saturate to 23 bits
   assign updated_re = sum_re[23] == sum_re[22] ? sum_re[22:0] : {sum_re[23], {22{!sum_re[23]}}};
