@@ -74,3 +74,14 @@ The records beside this file give the detail.
      - +8.3
      - not run
      - not run
+   * - :doc:`first_clock_tree`
+     - 3ba84c8, 6 lanes, carry-save products
+     - clock tree, repair and detailed placement
+     - 49,694 placed, 2,202 taps
+     - 7,757
+     - 61%
+     - -5.2
+     - -42.6
+     - +1.6
+     - not run
+     - not run

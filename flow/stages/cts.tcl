@@ -27,7 +27,7 @@ report_clock_skew -scenes ss >> $report
 report_clock_skew -scenes ff >> $report
 report_worst_slack -max >> $report
 report_worst_slack -min >> $report
-puts "Clock: [exec cat $report]"
+puts "Clock: report written to $report"
 
 # Slew, capacitance and fanout, then setup at SS and hold at FF. Both scan inputs
 # stay free, so the hold repair covers the shift paths along the chains too.
@@ -52,7 +52,7 @@ puts "Cells: [expr {[llength [[ord::get_db_block] getInsts]] - $cells_before}] a
 
 # Setup at SS and hold at FF
 set report $flow_out/8_timing.rpt
-report_design_area > $report
+tee -quiet -file $report report_design_area
 report_worst_slack -max >> $report
 report_tns -max >> $report
 report_worst_slack -min >> $report
@@ -64,4 +64,6 @@ report_checks -scenes ff -path_delay min -group_path_count 20 -format end >> $re
 report_checks -scenes ss -path_delay max -group_path_count 3 -fields {fanout cap slew} -digits 1 >> $report
 report_checks -scenes ff -path_delay min -group_path_count 3 -digits 1 >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
-puts "Timing: [exec head -12 $report]"
+set handle [open $report]
+puts "Timing: [join [lrange [split [read $handle] \n] 0 11] \n]"
+close $handle
