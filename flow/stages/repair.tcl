@@ -27,7 +27,7 @@ flow_write 6_repair
 
 # Setup at SS and hold at FF
 set report $flow_out/6_timing.rpt
-report_design_area > $report
+tee -quiet -file $report report_design_area
 report_worst_slack -max >> $report
 report_tns -max >> $report
 report_worst_slack -min >> $report
@@ -37,4 +37,6 @@ report_checks -scenes ff -path_delay min -group_path_count 20 -format end >> $re
 report_checks -scenes ss -path_delay max -group_path_count 3 -fields {fanout cap slew} -digits 1 >> $report
 report_checks -scenes ff -path_delay min -group_path_count 3 -digits 1 >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
-puts "Timing: [exec head -12 $report]"
+set handle [open $report]
+puts "Timing:\n[join [lrange [split [read $handle] \n] 0 11] \n]"
+close $handle
