@@ -8,6 +8,17 @@ flow_read_sdc
 # Drop the netlist's buffers, which repair rebuilds from placement
 remove_buffers
 
+# Buffer every data port. The clock trees and the scan stitching buffer their own ports, so hold those nets.
+set held_nets {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[string match scan_* [$bterm getName]] || [$bterm getName] in {clk cfg_clk}} {
+    lappend held_nets [[$bterm getNet] getName]
+  }
+}
+set_dont_touch [get_nets $held_nets]
+buffer_ports -inputs -outputs
+unset_dont_touch [get_nets $held_nets]
+
 global_placement -timing_driven -density $block_place_density \
   -pad_left $block_place_padding -pad_right $block_place_padding
 
