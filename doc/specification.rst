@@ -4,7 +4,8 @@ Guastalla-EC specification
 Guastalla-EC is a full-duplex echo and adjacent-leakage canceller for one 96 MHz upstream OFDMA channel of a
 DOCSIS cable node. It takes the received upstream samples and two downstream references, estimates the echo of
 the overlapping downstream sub-band and the leakage of the adjacent one with adaptive complex FIR filters, and
-subtracts the estimate from the received samples. It is hardened as one flat block in ASAP7. The core clock
+subtracts the estimate from the received samples. It is hardened as one flat block in ASAP7, so the timing of
+its one level is the flat timing. The core clock
 ``clk`` runs at 1.1264 GHz, exactly 11 cycles for each sample at 102.4 Msps, and the register port runs on the
 asynchronous configuration clock ``cfg_clk`` at 50 MHz.
 

@@ -33,6 +33,24 @@ Figures come from the run named in each row; the run records are in `runs/`.
 The lane count (six, the plan's four echo and two adjacent lanes) is the one that comes nearest 50,000 placed cells;
 `runs/synthesis_count.rst` gives the counts behind it.
 
+## Sign-off
+
+Sign-off is the installed `signoff` command, configured in `signoff/guastalla_ec.toml`, which includes the locked
+limits `signoff/guastalla_ec.limits.toml`. The block is flat: it has one level, `guastalla_ec`, so the level's
+timing is the flat timing, and no flat run of its own is needed. `make signoff` rebuilds every stage from the RTL
+to the GDS and the hand-off views, runs the whole `signoff run`, and runs the project's own checks:
+
+| Check | Script | Limit |
+| --- | --- | --- |
+| Four-state reset simulation (Icarus) | `scripts/reset_sim.sh` | no control output unknown after reset |
+| Clock insertion and skew at each corner | `scripts/check_clock.py` | 350 ps, 80 ps, port registers near the mean |
+| SLVT share | `scripts/check_slvt.py` | at most 25% of cells |
+| Scan shift through every chain | `scripts/scan_shift.py` | eight chains shift without loss |
+| Slice columns on the final DEF | `make slice-check` | every scripted register in its column, in bit order |
+| Floorplan and scan targets | `scripts/check_floorplan.sh` | utilization, halos, pin sides, macros, layers, chains |
+
+Every open item stands in `signoff/pending` with its figure and cause.
+
 ## Layout of the repository
 
 | Folder | Contents |
