@@ -85,3 +85,25 @@ The records beside this file give the detail.
      - +1.6
      - not run
      - not run
+   * - :doc:`update_term_register`
+     - 60563a7, 6 lanes, term register
+     - clock tree, repair and detailed placement
+     - 48,224 placed, 2,190 taps
+     - 7,690
+     - 61%
+     - +6.1
+     - 0
+     - +8.1
+     - not run
+     - not run
+   * - :doc:`update_term_register`
+     - same database
+     - global route
+     - same
+     - same
+     - same
+     - +2.1
+     - 0
+     - +10.0
+     - 0
+     - not run
