@@ -4,8 +4,8 @@ design = "design.json"
 
 [files]
 synth = "build/guastalla_ec/1_synth.v"
-odb = "build/guastalla_ec/6_final.odb"
-gds = "build/guastalla_ec/6_final.gds"
+odb = "build/guastalla_ec/12_final.odb"
+gds = "build/guastalla_ec/12_final.gds"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,30 @@
+# Sign-off of the final block
+
+.PHONY: signoff
+
+SIGNOFF_OUT := build/signoff/make
+CHECKS_OUT := build/signoff/make_checks
+
+# Run one check, keep its log and note a miss without stopping the others
+define signoff_check
+	echo "signoff: $(1)"; \
+	if $(2) 2>&1 | tee $(CHECKS_OUT)/$(1).log; then \
+	  echo "signoff: $(1) passed"; \
+	else \
+	  echo "signoff: $(1) FAILED, see $(CHECKS_OUT)/$(1).log"; \
+	  missed="$$missed $(1)"; \
+	fi;
+endef
+
+signoff: $(BUILD)/12_final.gds $(BUILD)/12_final.def $(BUILD)/12_final.v $(VIEWS)/$(BLOCK).lef
+	@rm -rf $(CHECKS_OUT)
+	@mkdir -p $(CHECKS_OUT)
+	@missed=""; \
+	$(call signoff_check,signoff_run,signoff run signoff/$(BLOCK).toml -j $(NUM_THREADS) --out $(SIGNOFF_OUT) --record) \
+	$(call signoff_check,slice_check,FLOW_DESIGN=$(BUILD)/12_final.def $(OPENROAD) -no_init -exit flow/stages/slice_check.tcl) \
+	$(call signoff_check,slvt_share,$(PYTHON) scripts/check_slvt.py $(BUILD)/12_final.odb $(CHECKS_OUT)/slvt) \
+	$(call signoff_check,reset_sim,scripts/reset_sim.sh $(BUILD)/12_final.v $(CHECKS_OUT)/reset_sim) \
+	$(call signoff_check,clock_tree,$(PYTHON) scripts/check_clock.py $(BUILD)/12_final.odb $(CHECKS_OUT)/clock \
+	  --spef $(VIEWS)/$(BLOCK)_TT.spef --threads $(NUM_THREADS)) \
+	if [ -n "$$missed" ]; then echo "signoff: missed$$missed"; exit 1; fi; \
+	echo "signoff: every check passed"
