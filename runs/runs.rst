@@ -2,7 +2,8 @@ Runs
 ====
 
 Each row is one flow run that decided something. WNS and TNS are setup at SS,
-hold is the worst hold slack at FF, all with estimated placement parasitics.
+hold is the worst hold slack at FF, with estimated placement parasitics unless the
+row names others.
 The records beside this file give the detail.
 
 .. list-table::
@@ -107,3 +108,14 @@ The records beside this file give the detail.
      - +10.0
      - 0
      - not run
+   * - :doc:`first_route`, extracted parasitics
+     - 8056833 with the flow of 60563a7, 6 lanes
+     - GDS, views and a full sign-off run
+     - 48,323 placed, 2,190 taps, 147,490 fill
+     - 7,697
+     - 61%
+     - +3.6
+     - 0
+     - +5.2
+     - 0
+     - 0
