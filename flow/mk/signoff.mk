@@ -23,7 +23,10 @@ signoff: $(BUILD)/12_final.gds $(BUILD)/12_final.def $(BUILD)/12_final.v $(VIEWS
 	$(call signoff_check,signoff_run,signoff run signoff/$(BLOCK).toml -j $(NUM_THREADS) --out $(SIGNOFF_OUT) --record) \
 	$(call signoff_check,slice_check,FLOW_DESIGN=$(BUILD)/12_final.def $(OPENROAD) -no_init -exit flow/stages/slice_check.tcl) \
 	$(call signoff_check,slvt_share,$(PYTHON) scripts/check_slvt.py $(BUILD)/12_final.odb $(CHECKS_OUT)/slvt) \
+	$(call signoff_check,reset_sim_rtl,scripts/reset_sim.sh design.json $(CHECKS_OUT)/reset_sim_rtl) \
 	$(call signoff_check,reset_sim,scripts/reset_sim.sh $(BUILD)/12_final.v $(CHECKS_OUT)/reset_sim) \
+	$(call signoff_check,scan_shift,$(PYTHON) scripts/scan_shift.py $(BUILD)/12_final.odb $(CHECKS_OUT)/scan_shift) \
+	$(call signoff_check,floorplan,scripts/check_floorplan.sh $(BUILD)/12_final.odb placed chains) \
 	$(call signoff_check,clock_tree,$(PYTHON) scripts/check_clock.py $(BUILD)/12_final.odb $(CHECKS_OUT)/clock \
 	  --spef $(VIEWS)/$(BLOCK)_TT.spef --threads $(NUM_THREADS)) \
 	if [ -n "$$missed" ]; then echo "signoff: missed$$missed"; exit 1; fi; \
