@@ -313,7 +313,8 @@ Floorplan
 
 The block is a rectangle twice as wide as it is tall, sized for 54% utilization from the synthesized area. The data
 flows from west to east and the lanes are stacked from north to south. The sizes below are derived by
-``flow/guastalla_ec/floorplan.tcl`` from the synthesized area of the six-lane build.
+``flow/guastalla_ec/floorplan.tcl`` from the synthesized area of the six-lane build that was signed off (run
+record of the first sign-off).
 
 .. list-table::
    :header-rows: 1
@@ -323,27 +324,27 @@ flows from west to east and the lanes are stacked from north to south. The sizes
      - Value
    * - Standard-cell area
      - synthesized netlist
-     - 5,761 um2
+     - 5,700 um2
    * - Macro area
      - 2 x (8.36 x 42.0) + 6 x (6.08 x 11.2)
      - 1,111 um2
    * - Core area
-     - (5,761 + 1,111) / 0.54
-     - 12,726 um2
+     - (5,700 + 1,111) / 0.54
+     - 12,613 um2
    * - Core height
-     - sqrt(12,726 / 2), rounded up to whole rows of 0.27 um
-     - 296 rows, 79.92 um
+     - sqrt(12,613 / 2), rounded up to whole rows of 0.27 um
+     - 295 rows, 79.65 um
    * - Core width
      - 2 x height
-     - 159.84 um
+     - 159.30 um
    * - Die
      - core plus a 1.08 um margin on every side
-     - 162.00 x 82.08 um
+     - 161.46 x 81.81 um
    * - North strip
      - register port logic under the north pins
      - 10 rows, 2.70 um
    * - Lane band
-     - (296 - 10) / 6 rows, four rows left at the south edge
+     - (295 - 10) / 6 rows, three rows left at the south edge
      - 47 rows, 12.69 um
 
 A coefficient macro with its 2 um halo needs 15.2 um, more than one band. The coefficient macros of even and odd

@@ -119,3 +119,14 @@ The records beside this file give the detail.
      - +5.2
      - 0
      - 0
+   * - :doc:`first_signoff`
+     - 9ecee26 (RTL 8056833), 6 lanes
+     - sign-off, SIGNOFF PASS
+     - 48,323 placed
+     - 6,523 standard cells
+     - 60.7%
+     - +3.6
+     - 0
+     - +5.2
+     - 0
+     - 0

@@ -8,30 +8,42 @@ clock of 1.1264 GHz, 11 cycles for each sample at 102.4 Msps, and a 50 MHz regis
 
 ![Placed layout](runs/layout_placed.png)
 
-The design is not signed off. The flow ends at timing repair and detailed placement, and the open sign-off items
-are listed in `signoff/pending`.
+The picture shows the placed block: the two history macros and the six coefficient macros in their staggered
+columns on the west, the bit-ordered slice columns of each lane in red, flops in blue and buffers in green. The
+routed layout is in `runs/routed_layout.png`.
+
+The block is signed off: `make signoff` on commit 9ecee26 gave `SIGNOFF PASS` and every one of the project's own
+checks passed (`runs/first_signoff.rst`).
 
 ## Targets and results
 
-Figures come from the run named in each row; the run records are in `runs/`.
+Figures come from the sign-off run on commit 9ecee26 unless the row names another run; the run records are in
+`runs/`.
 
 | Target | Limit | Result | Run |
 | --- | --- | --- | --- |
-| Core clock `clk` | 887.784 ps (1.1264 GHz) | setup met at SS after placement, +12.5 ps (estimated parasitics, no clock tree) | `runs/six_lane_repair.rst`, commit c04ac5b |
-| Placed setup WNS at SS | no worse than -44 ps | +12.5 ps, TNS 0 | same |
-| Hold at FF | met | +8.3 ps after repair | same |
-| Throughput (`bench_cycles_per_sample`) | at most 11 | 11 | bench run `test=workload`, commit cd46c53 |
+| Core clock `clk` at SS | 887.784 ps (1.1264 GHz) | setup slack +3.6 ps, extracted | `runs/first_signoff.rst` |
+| Hold at FF | met | +5.2 ps | same |
+| Throughput (`bench_cycles_per_sample`) | at most 11 | 11 | same, bench run `test=workload` |
 | Latency (`bench_latency_cycles`) | at most 20 | 18 | same |
-| Placed cells | about 50,000 | 46,705 standard cells and 8 macros before the clock tree | `runs/six_lane_repair.rst` |
-| Starting utilization | 54% | 53.8% at the floorplan, 58% after repair | same |
-| Outline | 2:1 rectangle | 162.00 x 82.08 um die, 159.84 x 79.92 um core | same |
+| Placed cells | about 50,000 | 48,323 standard cells and 8 macros | same |
+| Utilization | 54% at the start | 53.7% at the floorplan, 60.7% routed | same |
+| Outline | 2:1 rectangle | 161.46 x 81.81 um die, 159.30 x 79.65 um core | same |
+| Clock insertion | at most 350 ps | 285.2 ps at SS, 176.2 ps at FF | own clock check, same run |
+| Clock skew | within 80 ps | 32.2 ps at SS, 27.4 ps at FF | same |
+| Signal routing | M1 to M7 | nothing above M7, 0 router and 0 DRC violations | same |
+| Static IR drop | within 3% per rail | 1.68% | same |
 | SLVT share | at most 25% | 0% (LVT only) | same |
-| Clock insertion and skew | at most 350 ps, within 80 ps | not built yet | |
-| Signal routing | M1 to M7 | not routed yet | |
-| Static IR drop | within 3% per rail | not run yet | |
+| Placed setup WNS before the tree | no worse than -44 ps | +12.5 ps | `runs/six_lane_repair.rst`, commit c04ac5b |
 
 The lane count (six, the plan's four echo and two adjacent lanes) is the one that comes nearest 50,000 placed cells;
-`runs/synthesis_count.rst` gives the counts behind it.
+`runs/synthesis_count.rst` gives the counts behind it. Timing and power through the memories are estimates,
+because their Liberty views are typical only.
+
+## RTL freeze
+
+The RTL is frozen at commit 8056833. A later RTL change needs a reason from a report, a review or a failing test,
+named in its commit message.
 
 ## Sign-off
 
@@ -49,7 +61,7 @@ to the GDS and the hand-off views, runs the whole `signoff run`, and runs the pr
 | Slice columns on the final DEF | `make slice-check` | every scripted register in its column, in bit order |
 | Floorplan and scan targets | `scripts/check_floorplan.sh` | utilization, halos, pin sides, macros, layers, chains |
 
-Every open item stands in `signoff/pending` with its figure and cause.
+An open item would stand in `signoff/pending` with its figure and cause; the list is empty.
 
 ## Layout of the repository
 
