@@ -13,7 +13,7 @@ columns on the west, the bit-ordered slice columns of each lane in red, flops in
 routed layout is in `runs/routed_layout.png`.
 
 The block is signed off: `make signoff` on commit 9ecee26 gave `SIGNOFF PASS` and every one of the project's own
-checks passed (`runs/first_signoff.rst`).
+checks passed (run record First sign-off).
 
 ## Targets and results
 
@@ -22,7 +22,7 @@ Figures come from the sign-off run on commit 9ecee26 unless the row names anothe
 
 | Target | Limit | Result | Run |
 | --- | --- | --- | --- |
-| Core clock `clk` at SS | 887.784 ps (1.1264 GHz) | setup slack +3.6 ps, extracted | `runs/first_signoff.rst` |
+| Core clock `clk` at SS | 887.784 ps (1.1264 GHz) | setup slack +3.6 ps, extracted | First sign-off, commit 9ecee26 |
 | Hold at FF | met | +5.2 ps | same |
 | Throughput (`bench_cycles_per_sample`) | at most 11 | 11 | same, bench run `test=workload` |
 | Latency (`bench_latency_cycles`) | at most 20 | 18 | same |
@@ -34,10 +34,10 @@ Figures come from the sign-off run on commit 9ecee26 unless the row names anothe
 | Signal routing | M1 to M7 | nothing above M7, 0 router and 0 DRC violations | same |
 | Static IR drop | within 3% per rail | 1.68% | same |
 | SLVT share | at most 25% | 0% (LVT only) | same |
-| Placed setup WNS before the tree | no worse than -44 ps | +12.5 ps | `runs/six_lane_repair.rst`, commit c04ac5b |
+| Placed setup WNS before the tree | no worse than -44 ps | +12.5 ps | Six-lane placement and repair, commit c04ac5b |
 
 The lane count (six, the plan's four echo and two adjacent lanes) is the one that comes nearest 50,000 placed cells;
-`runs/synthesis_count.rst` gives the counts behind it. Timing and power through the memories are estimates,
+the run record First synthesis cell count gives the counts behind it. Timing and power through the memories are estimates,
 because their Liberty views are typical only.
 
 ## RTL freeze
