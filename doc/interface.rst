@@ -147,8 +147,9 @@ The port is synchronous to ``cfg_clk`` and uses a four-phase handshake. You rais
 ``reg_addr`` and ``reg_wdata`` and hold all four until ``reg_ack`` is high. You then drop ``reg_req``, and
 ``reg_ack`` falls after it. A new request may be raised once ``reg_ack`` is low. Read data is valid while
 ``reg_ack`` is high. Every access is acknowledged exactly once, and ``reg_ack`` never rises while ``reg_req`` is
-low. An access to the core takes about three ``cfg_clk`` cycles and a few ``clk`` cycles, and a coefficient
-access in traffic can wait up to one frame for its slot. No access is acknowledged while the core is in reset or
+low. A whole handshake that reaches the core takes about 140 ns (seven ``cfg_clk`` cycles) in the testbench,
+most of it in the two synchronizers, and a coefficient access in traffic can wait up to one frame for its slot.
+Accesses answered on the ``cfg_clk`` side (an I-half write, a staged Q-half read, ``PORT_STATUS``) do not cross. No access is acknowledged while the core is in reset or
 initialization.
 
 The registers are listed in the specification, section Register map.
