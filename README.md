@@ -80,8 +80,8 @@ An open item would stand in `signoff/pending` with its figure and cause; the lis
 
 ## Tools
 
-You need these tools on the path: `signoff` (the project's sign-off command, required), Verilator 5, Yosys with
-`read_slang`, OpenROAD, KLayout and Python 3. The flow uses the ASAP7 platform of OpenROAD-flow-scripts where it
+You need these tools on the path: `signoff` (the project's sign-off command, required), Verilator 5, Icarus
+Verilog, Yosys with `read_slang`, OpenROAD, KLayout and Python 3. The flow uses the ASAP7 platform of OpenROAD-flow-scripts where it
 is installed (`$FLOW_HOME/platforms/asap7`).
 
 ## Build and test
@@ -99,6 +99,10 @@ through global placement, `signoff run --early` on the placed database and the f
 | `make synth` | synthesis |
 | `make place` | floorplan, grid, scan flop swap, slice placement, global placement |
 | `make repair` | timing repair at SS and FF and detailed placement |
+| `make cts` | scan stitching, clock trees, repair after the tree |
+| `make route` | global and detailed routing |
+| `make gds views` | ECO stage, fill, final netlist and DEF, GDS, and the hand-off views (LEF, Liberty for SS, TT and FF, netlist, SPEF, SDC) |
+| `make signoff` | every stage to the GDS and views, the whole `signoff run` and the project's own checks |
 | `make picture` | layout picture of the placed design |
 
 `build/` holds every generated file and can be a link to a cache folder.
