@@ -87,3 +87,13 @@ The ECO stage found nothing to repair, so its repair branch did not run on this
 database. On a scratch database that missed timing, that branch failed twice in
 the resizer (``RSZ-0074``) and once with a crash in the global router, so it is
 unproven.
+
+A rebuild from a clean checkout of commit 961a6c6 with ``make signoff
+NUM_THREADS=8`` was started to repeat this run, and reached detailed routing
+before it had to stop, so its sign-off was not reached. Every stage input up to
+the clock tree matched the sign-off build byte for byte (the stage hashes of
+synthesis through stitching are equal, and so are the placement and tree timing
+reports), but the clock-tree database itself differed, and global route then
+gave +8.8 ps of setup slack at SS against +2.1 ps. The tree stage is therefore
+not repeatable to the byte at 8 threads, and the figures of a rebuilt layout can
+differ from those above by a few picoseconds.
