@@ -88,7 +88,7 @@ database. On a scratch database that missed timing, that branch failed twice in
 the resizer (``RSZ-0074``) and once with a crash in the global router, so it is
 unproven.
 
-A rebuild from a clean checkout of commit 961a6c6 with ``make signoff
+A rebuild from a clean checkout of commit 73d5deb with ``make signoff
 NUM_THREADS=8`` was started to repeat this run, and reached detailed routing
 before it had to stop, so its sign-off was not reached. Every stage input up to
 the clock tree matched the sign-off build byte for byte (the stage hashes of
