@@ -6,6 +6,7 @@ SHELL := /bin/bash
 
 BLOCK ?= guastalla_ec
 BUILD := build/$(BLOCK)
+VIEWS := $(BUILD)/views
 NUM_THREADS ?= 8
 PYTHON ?= python3
 YOSYS ?= yosys

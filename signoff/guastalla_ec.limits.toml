@@ -70,3 +70,9 @@ max = 11.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 20.0
+
+# outline fixed at RTL freeze: core from 54% starting utilization of the frozen synthesized area
+# (5,700 um2 of cells and 1,111 um2 of macros over 0.54, whole rows, 2:1), with a 1.08 um margin
+[[goal]]
+figure = "die_area_um2"
+max = 13210.0

@@ -2,10 +2,14 @@
 include = "signoff/guastalla_ec.limits.toml"
 design = "design.json"
 
+# Another build of the same block, for example -D build=build/eco_proof
+[vars]
+build = "build/guastalla_ec"
+
 [files]
-synth = "build/guastalla_ec/1_synth.v"
-odb = "build/guastalla_ec/12_final.odb"
-gds = "build/guastalla_ec/12_final.gds"
+synth = "$build/1_synth.v"
+odb = "$build/12_final.odb"
+gds = "$build/12_final.gds"
 
 [[mode]]
 name = "func"

@@ -1,8 +1,7 @@
 # Routing, ECO, fill, GDS and views
 
-.PHONY: grt route eco final gds views route-picture
+.PHONY: grt route eco final gds route-picture
 
-VIEWS := $(BUILD)/views
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 
 grt: $(BUILD)/9_grt.odb
@@ -10,7 +9,6 @@ route: $(BUILD)/10_route.odb
 eco: $(BUILD)/11_eco.odb
 final: $(BUILD)/12_final.odb
 gds: $(BUILD)/12_final.gds
-views: $(VIEWS)/$(BLOCK).lef
 route-picture: runs/routed_layout.png
 
 # Global and detailed route
@@ -63,21 +61,6 @@ $(BUILD)/12_final.gds: $(BUILD)/gds.md5
 	  -rd lefs="$$(sed -n 1p $(BUILD)/12_final.layout)" -rd cell_gds="$$(sed -n 2p $(BUILD)/12_final.layout)" \
 	  -rd empty_cells='fakeram.*' -rd out=$@.tmp 2>&1 | tee $(BUILD)/logs/12_gds.log
 	mv $@.tmp $@
-
-# Views, one openroad session for each corner
-$(BUILD)/views.md5: $(BUILD)/12_final.odb FORCE
-	$(call stamp,views,$< flow/stages/views.tcl flow/stages/extract.tcl $(LIBRARY) $(SDC))
-
-$(VIEWS)/$(BLOCK).lef: $(BUILD)/views.md5
-	@mkdir -p $(VIEWS)
-	FLOW_DESIGN=$(BUILD)/12_final.odb FLOW_SPEF=$(VIEWS)/$(BLOCK)_TT.spef \
-	  $(OPENROAD) -no_init -exit flow/stages/extract.tcl 2>&1 | tee $(BUILD)/logs/13_extract.log
-	cp $(VIEWS)/$(BLOCK)_TT.spef $(VIEWS)/$(BLOCK)_SS.spef
-	cp $(VIEWS)/$(BLOCK)_TT.spef $(VIEWS)/$(BLOCK)_FF.spef
-	for view in SS TT FF abstract; do \
-	  FLOW_VIEW=$$view $(OPENROAD) -no_init -exit flow/stages/views.tcl 2>&1 \
-	    | tee $(BUILD)/logs/13_views_$$view.log || exit 1; \
-	done
 
 # Picture of the routed layout
 runs/routed_layout.png: $(BUILD)/12_final.gds flow/stages/route_picture.py
