@@ -38,6 +38,11 @@ place: $(BUILD)/5_place.odb
 repair: $(BUILD)/6_repair.odb
 picture: $(BUILD)/layout.png
 
+# Mirror the cells of a legalized database in a session of its own
+define mirror
+	FLOW_DESIGN=$(1) $(OPENROAD) -no_init -exit flow/stages/mirror.tcl 2>&1 | tee -a $(2)
+endef
+
 # Each stage reruns when the content of its inputs changes, not their dates. Its .md5
 # file is rewritten only when the hashes of the inputs (and the settings) differ.
 define stamp
@@ -78,10 +83,11 @@ $(BUILD)/5_place.odb: $(BUILD)/place.md5
 	$(OPENROAD) -no_init -exit flow/stages/place.tcl 2>&1 | tee $(BUILD)/logs/5_place.log
 
 $(BUILD)/repair.md5: $(BUILD)/5_place.odb FORCE
-	$(call stamp,repair,$< flow/stages/repair.tcl flow/lib/slice.tcl $(LIBRARY) $(SDC))
+	$(call stamp,repair,$< flow/stages/repair.tcl flow/stages/mirror.tcl flow/lib/slice.tcl $(LIBRARY) $(SDC))
 
 $(BUILD)/6_repair.odb: $(BUILD)/repair.md5
 	$(OPENROAD) -no_init -exit flow/stages/repair.tcl 2>&1 | tee $(BUILD)/logs/6_repair.log
+	$(call mirror,$@,$(BUILD)/logs/6_repair.log)
 
 # Picture of the latest placed database
 PICTURE_STAGE ?= $(notdir $(basename $(lastword $(wildcard $(BUILD)/5_place.odb $(BUILD)/6_repair.odb))))

@@ -15,7 +15,6 @@ repair_timing -hold -hold_margin $block_hold_margin
 slice_keep_masters
 
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 if {![slice_check]} {
   flow_fail "slice columns moved"
