@@ -7,7 +7,8 @@ SHELL := /bin/bash
 BLOCK ?= guastalla_ec
 BUILD := build/$(BLOCK)
 VIEWS := $(BUILD)/views
-NUM_THREADS ?= 8
+# Every stage repeats exactly only at one thread count: keep this one for builds that are compared
+NUM_THREADS ?= 7
 PYTHON ?= python3
 YOSYS ?= yosys
 OPENROAD ?= openroad

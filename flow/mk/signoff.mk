@@ -5,6 +5,9 @@
 SIGNOFF_OUT := build/signoff/make
 CHECKS_OUT := build/signoff/make_checks
 
+# RECORD=1 writes this run's figures to runs/signoff.csv instead of comparing them
+RECORD ?= 0
+
 # Run one check, keep its log and note a miss without stopping the others
 define signoff_check
 	echo "signoff: $(1)"; \
@@ -20,7 +23,7 @@ signoff: $(BUILD)/12_final.gds $(BUILD)/12_final.def $(BUILD)/12_final.v $(VIEWS
 	@rm -rf $(CHECKS_OUT)
 	@mkdir -p $(CHECKS_OUT)
 	@missed=""; \
-	$(call signoff_check,signoff_run,signoff run signoff/$(BLOCK).toml -j $(NUM_THREADS) --out $(SIGNOFF_OUT) --record) \
+	$(call signoff_check,signoff_run,signoff run signoff/$(BLOCK).toml -j $(NUM_THREADS) --out $(SIGNOFF_OUT) $(if $(filter 1,$(RECORD)),--record)) \
 	$(call signoff_check,slice_check,FLOW_DESIGN=$(BUILD)/12_final.def $(OPENROAD) -no_init -exit flow/stages/slice_check.tcl) \
 	$(call signoff_check,slvt_share,$(PYTHON) scripts/check_slvt.py $(BUILD)/12_final.odb $(CHECKS_OUT)/slvt) \
 	$(call signoff_check,reset_sim_rtl,scripts/reset_sim.sh design.json $(CHECKS_OUT)/reset_sim_rtl) \
