@@ -7,7 +7,7 @@ SHELL := /bin/bash
 BLOCK ?= guastalla_ec
 BUILD := build/$(BLOCK)
 VIEWS := $(BUILD)/views
-# Every stage repeats exactly only at one thread count: keep this one for builds that are compared
+# Builds that are compared must run at one thread count, and two fit side by side on fifteen cores
 NUM_THREADS ?= 7
 PYTHON ?= python3
 YOSYS ?= yosys
