@@ -486,10 +486,12 @@ if {!$stitched} {
   }
 } else {
   set chained {}
+  set chain_spans {}
   for {set index 0} {$index < 8} {incr index} {
     set label "scan chain $index"
     set net [[$block findBTerm "scan_in\[$index\]"] getNet]
     set length 0
+    set span {}
     set clocks {}
     set last ""
     set problem ""
@@ -512,6 +514,13 @@ if {!$stitched} {
       }
       dict set chained [$item getId] $index
       incr length
+      set box [$item getBBox]
+      set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+      if {$length == 1} {
+        set span [list $x $x]
+      } else {
+        set span [list [expr {min($x, [lindex $span 0])}] [expr {max($x, [lindex $span 1])}]]
+      }
       dict set clocks [clock_root $item] 1
       set last $item
       set net [output_of $item]
@@ -525,9 +534,70 @@ if {!$stitched} {
       set problem "ends on the synchronizer first stage [plain [$last getName]]"
     }
     judge [expr {$problem eq "" && $length > 0}] $label [expr {$problem eq "" ? "$length flops on $wanted" : $problem}]
+    if {$length > 0} {
+      dict set chain_spans $index $span
+    }
   }
   set loose [expr {[llength $scan_flops] - [dict size $chained]}]
   judge [expr {$loose == 0}] "scan coverage" "[dict size $chained] of [llength $scan_flops] scan flops on the eight chains"
+
+  # Hold each chain's two ports on the south edge under its own flops. The allowance covers
+  # the snap to an M5 track and the step past a neighbouring pin.
+  set allowance 1.0
+  for {set index 0} {$index < 8} {incr index} {
+    set label "scan ports $index"
+    set ports [list "scan_in\[$index\]" "scan_out\[$index\]"]
+    if {![dict exists $chain_spans $index]} {
+      judge 0 $label "chain $index has no flops to measure"
+      continue
+    }
+    lassign [dict get $chain_spans $index] low high
+    set problems {}
+    set positions {}
+    foreach port $ports {
+      if {![dict exists $pins $port]} {
+        lappend problems "$port has no placed pin"
+        continue
+      }
+      lassign [dict get $pins $port] edge x
+      lappend positions [format %.2f $x]
+      if {$edge ne "south"} {
+        lappend problems "$port on the $edge edge"
+      } elseif {$x < $low - $allowance || $x > $high + $allowance} {
+        lappend problems [format "%s at %.2f um" $port $x]
+      }
+    }
+    set where [format "flops %.2f to %.2f um, %.1f um allowed" $low $high $allowance]
+    if {[llength $problems] == 0} {
+      judge 1 $label "at [join $positions { and }] um, $where"
+    } else {
+      judge 0 $label "[join $problems {, }], $where"
+    }
+  }
+
+  # Expect the clk chains' ports in chain order from west to east. Chain 7 is left out,
+  # because its flops lie mostly in the north strip and span several clk columns.
+  set order_problems {}
+  set previous ""
+  for {set index 0} {$index < 7} {incr index} {
+    set xs {}
+    foreach port [list "scan_in\[$index\]" "scan_out\[$index\]"] {
+      if {[dict exists $pins $port]} {
+        lappend xs [lindex [dict get $pins $port] 1]
+      }
+    }
+    if {[llength $xs] != 2} {
+      lappend order_problems "chain $index lacks a pin"
+      continue
+    }
+    if {$previous ne "" && [tcl::mathfunc::min {*}$xs] <= [lindex $previous 1]} {
+      lappend order_problems [format "chain %d at %.2f um is not east of chain %d at %.2f um" \
+        $index [tcl::mathfunc::min {*}$xs] [lindex $previous 0] [lindex $previous 1]]
+    }
+    set previous [list $index [tcl::mathfunc::max {*}$xs]]
+  }
+  judge [expr {[llength $order_problems] == 0}] "scan port order" \
+    [expr {[llength $order_problems] ? [join [lrange $order_problems 0 2] {; }] : "chains 0 to 6 from west to east"}]
 }
 
 puts "check_floorplan: $passed passed, $failed failed"

@@ -121,6 +121,102 @@ dict for {chain flops} $chains {
   dict set chains $chain $flops
 }
 
+# Collect what the scan ports must keep clear of on the south edge: the other
+# pins, and the M5 straps that reach the core's south edge
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set m5 [[ord::get_db_tech] findLayer M5]
+lassign [[$block findTrackGrid $m5] getGridPatternX 0] track_origin track_count track_step
+set taken {}
+foreach bterm [$block getBTerms] {
+  if {[regexp {^scan_(in|out)\[} [$bterm getName]]} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[$box getTechLayer] eq $m5 && [$box yMin] == [$die yMin]} {
+        lappend taken [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    continue
+  }
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [$box getTechLayer] eq $m5 && [$box yMin] <= [$core yMin]} {
+        lappend taken [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+}
+
+# Nearest M5 track to x, in dbu, with a free track between its pin and anything taken.
+# East only keeps the clk chains' ports in order, both ways suits chain 7.
+proc free_track {x width directions} {
+  global taken track_origin track_count track_step
+  set index [expr {int(round(double($x - $track_origin) / $track_step))}]
+  for {set step 0} {$step < $track_count} {incr step} {
+    foreach direction $directions {
+      set track [expr {$index + $direction * $step}]
+      if {$track < 0 || $track >= $track_count} {
+        continue
+      }
+      set centre [expr {$track_origin + $track * $track_step}]
+      set low [expr {$centre - $width / 2 - $track_step}]
+      set high [expr {$centre + $width / 2 + $track_step}]
+      set clear 1
+      foreach span $taken {
+        if {$low < [lindex $span 1] && [lindex $span 0] < $high} {
+          set clear 0
+          break
+        }
+      }
+      if {$clear} {
+        return $centre
+      }
+    }
+  }
+  flow_fail "no free M5 track on the south edge near [expr {double($x) / $::dbu}] um"
+}
+
+# Place each chain's ports on the south edge under its first and last flops,
+# in the shape that pin placement gave them
+set port_floor [$die xMin]
+dict for {chain flops} $chains {
+  set directions [expr {$chain == $config_chain ? {1 -1} : {1}}]
+  set first_x [lindex [centre [lindex $flops 0]] 0]
+  set last_x [lindex [centre [lindex $flops end]] 0]
+  set flop_xs [lmap flop $flops {lindex [centre $flop] 0}]
+  set placed {}
+  foreach {port x} [list "scan_in\[$chain\]" $first_x "scan_out\[$chain\]" $last_x] {
+    set bterm [$block findBTerm $port]
+    if {$bterm eq "NULL" || [llength [$bterm getBPins]] == 0} {
+      flow_fail "no placed pin $port"
+    }
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set width [expr {[$box xMax] - [$box xMin]}]
+    set height [expr {[$box yMax] - [$box yMin]}]
+    if {$chain != $config_chain} {
+      set x [expr {max($x, $port_floor)}]
+    }
+    set x [free_track $x $width $directions]
+    place_pin -pin_name $port -layer M5 \
+      -location [list [expr {double($x) / $dbu}] [expr {([$die yMin] + $height / 2.0) / $dbu}]] \
+      -pin_size [list [expr {double($width) / $dbu}] [expr {double($height) / $dbu}]]
+    lappend taken [list [expr {$x - $width / 2}] [expr {$x + $width / 2}]]
+    if {$chain != $config_chain} {
+      set port_floor $x
+    }
+    lappend placed [expr {double($x) / $dbu}]
+  }
+  puts [format "Stitch: chain %d ports at %.3f and %.3f um under flops from %.2f to %.2f um" \
+    $chain {*}$placed [expr {[tcl::mathfunc::min {*}$flop_xs] / double($dbu)}] \
+    [expr {[tcl::mathfunc::max {*}$flop_xs] / double($dbu)}]]
+}
+
 # Free the scan outputs from the constant that the RTL drives
 set tie_nets {}
 for {set chain 0} {$chain <= $config_chain} {incr chain} {
