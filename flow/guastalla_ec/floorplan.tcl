@@ -36,21 +36,37 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Size the core for the target utilization, 2:1, in whole rows
-set core_area [expr {($cell_area + $macro_area) / $block_utilization}]
-set rows [expr {int(ceil(sqrt($core_area / $block_aspect) / $row_height))}]
-set core_height [expr {$rows * $row_height}]
-set core_width [expr {$block_aspect * $core_height}]
+# Take the fixed outline, frozen with the RTL
+set rows 295
+set core_width 159.30
+set die_width 161.46
+set die_height 81.81
 set margin $block_core_margin
+set core_height [expr {$rows * $row_height}]
 set core_left $margin
 set core_bottom $margin
 set core_right [expr {$margin + $core_width}]
 set core_top [expr {$margin + $core_height}]
-puts [format "Floorplan: cells %.1f um2, macros %.1f um2, core %.3f x %.3f um, %d rows" \
-  $cell_area $macro_area $core_width $core_height $rows]
+if {abs($core_width - $block_aspect * $core_height) > 1e-6 ||
+    abs($core_right + $margin - $die_width) > 1e-6 || abs($core_top + $margin - $die_height) > 1e-6} {
+  flow_fail [format "the fixed die of %.2f x %.2f um no longer matches the aspect %.1f and the margin of %.2f um in the setup" \
+    $die_width $die_height $block_aspect $margin]
+}
+
+# Stop rather than resize when the netlist no longer suits the fixed core. A point either
+# side of the target is the spread that the floorplan check allows.
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
+set utilization_tolerance 0.01
+puts [format "Floorplan: cells %.1f um2, macros %.1f um2, fixed core %.3f x %.3f um, %d rows, %.2f%% utilization" \
+  $cell_area $macro_area $core_width $core_height $rows [expr {100 * $utilization}]]
+if {abs($utilization - $block_utilization) > $utilization_tolerance} {
+  flow_fail [format "the synthesized area of %.1f um2 fills the fixed core of %.1f um2 to %.2f%%, outside %.0f%% +/- %.0f points, so the outline needs a new derivation" \
+    [expr {$cell_area + $macro_area}] [expr {$core_width * $core_height}] [expr {100 * $utilization}] \
+    [expr {100 * $block_utilization}] [expr {100 * $utilization_tolerance}]]
+}
 
 initialize_floorplan -site $platform_site \
-  -die_area [list 0 0 [expr {$core_right + $margin}] [expr {$core_top + $margin}]] \
+  -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $core_left $core_bottom $core_right $core_top]
 source $platform_dir/openRoad/make_tracks.tcl
 
@@ -135,8 +151,6 @@ proc pin_region {edge from to} {
   return [format "%s:%.3f-%.3f" $edge $from $to]
 }
 
-set die_right [expr {$core_right + $margin}]
-set die_top [expr {$core_top + $margin}]
 set pin_size {0.024 0.24}
 
 # Clock and reset at the southwest corner, configuration clock and reset at the north-west end.
@@ -144,10 +158,10 @@ set pin_size {0.024 0.24}
 set pin_inset [expr {[lindex $pin_size 1] / 2}]
 place_pin -pin_name clk -layer M5 -location [list 1.0 $pin_inset] -pin_size $pin_size
 place_pin -pin_name rst_n -layer M5 -location [list 2.0 $pin_inset] -pin_size $pin_size
-place_pin -pin_name cfg_clk -layer M5 -location [list 1.0 [expr {$die_top - $pin_inset}]] -pin_size $pin_size
-place_pin -pin_name cfg_rst_n -layer M5 -location [list 2.0 [expr {$die_top - $pin_inset}]] -pin_size $pin_size
+place_pin -pin_name cfg_clk -layer M5 -location [list 1.0 [expr {$die_height - $pin_inset}]] -pin_size $pin_size
+place_pin -pin_name cfg_rst_n -layer M5 -location [list 2.0 [expr {$die_height - $pin_inset}]] -pin_size $pin_size
 
-set middle [expr {$die_top / 2}]
+set middle [expr {$die_height / 2}]
 set echo_top [expr {$echo_y + $history_height}]
 set adj_top [expr {$adj_y + $history_height}]
 set_io_pin_constraint -group -order -pin_names [ports_matching {ref_echo_*}] \
@@ -159,9 +173,9 @@ set_io_pin_constraint -group -order -pin_names [ports_matching {ref_adj_*}] \
 set_io_pin_constraint -group -order -pin_names [ports_matching {out_*}] \
   -region [pin_region right [expr {$middle - 8}] [expr {$middle + 8}]]
 set_io_pin_constraint -pin_names [ports_matching {reg_*}] \
-  -region [pin_region top 4.0 [expr {$die_right - 4.0}]]
+  -region [pin_region top 4.0 [expr {$die_width - 4.0}]]
 set_io_pin_constraint -pin_names [ports_matching {scan_*}] \
-  -region [pin_region bottom 4.0 [expr {$die_right / 2}]]
+  -region [pin_region bottom 4.0 [expr {$die_width / 2}]]
 place_pins -hor_layers M4 -ver_layers M5
 
 # Power grid: rails on M1 and M2, straps on M5 to M8, block pins on M8
