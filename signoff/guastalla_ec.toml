@@ -89,3 +89,20 @@ model = ["tb/models/fakeram_32x46.sv"]
 
 [power]
 workload = "test=workload"
+
+# Hand-off views, refreshed from a build by make views-commit
+[[rebuilt]]
+committed = "views/guastalla_ec.lef"
+built = "$build/views/guastalla_ec.lef"
+
+[[rebuilt]]
+committed = "views/guastalla_ec_*.lib"
+built = "$build/views/guastalla_ec_*.lib"
+
+[[rebuilt]]
+committed = "views/guastalla_ec_func.sdc"
+built = "$build/views/guastalla_ec_func.sdc"
+
+[[rebuilt]]
+committed = "views/guastalla_ec_shift.sdc"
+built = "$build/views/guastalla_ec_shift.sdc"
