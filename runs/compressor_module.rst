@@ -67,7 +67,10 @@ commit.
 The flops, clock gates and macros are equal, but the module version has 50
 cells fewer and 8.33 um2 (0.12%) more area. Yosys flattens both versions before
 mapping, so the difference comes from ABC, which maps the same logic differently
-when the netlist reaches it in another order. Because the sign-off setup margin
+when the netlist reaches it in another order. A second form of the module, which
+keeps the two original functions inside it and assigns its outputs from them,
+gave 44,693 cells and 6,763.75 um2, so the difference does not come from one way
+of writing the module. Because the sign-off setup margin
 at SS is a few picoseconds, a new netlist would need the whole flow rerun, and
 the change was held back.
 
