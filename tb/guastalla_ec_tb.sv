@@ -187,6 +187,8 @@ module guastalla_ec_tb;
   longint access_edges = 0;
   longint access_edges_max = 0;
 
+  `include "macro_checks.svh"
+
   // Stream drivers
 
   function automatic void note_rx_capture(longint capture_edge);
@@ -417,6 +419,7 @@ module guastalla_ec_tb;
       rdata_seen = reg_rdata;
       if (!req_at_edge)
         bench_fail("reg_ack rose while reg_req was low");
+      check_port_acknowledge();
       if (ack_rises > request_epochs)
         bench_fail($sformatf("acknowledge %0d for %0d requests", ack_rises, request_epochs));
       if (cfg_reset_edges >= 3)
@@ -454,6 +457,7 @@ module guastalla_ec_tb;
     reg_req = 1'b1;
     read_pending = !write;
     raise_edge = edge_count;
+    open_port_record(write, addr, wdata);
     if (own_rx_offset >= 0)
       own_rx_edge = raise_edge + own_rx_offset;
     own_rx_offset = -1;
@@ -470,6 +474,7 @@ module guastalla_ec_tb;
       bench_fail($sformatf("no reg_ack within %0d cfg_clk cycles for %s of %03h", ACK_TIMEOUT,
                            write ? "a write" : "a read", addr));
       reg_req = 1'b0;
+      close_port_record();
       return;
     end
     rdata = reg_rdata;
@@ -487,6 +492,7 @@ module guastalla_ec_tb;
     if (reg_ack !== 1'b0)
       bench_fail($sformatf("reg_ack stays high %0d cfg_clk cycles after reg_req fell", ACK_TIMEOUT));
     read_pending = 1'b0;
+    close_port_record();
     access_edges = edge_count - raise_edge;
     if (access_edges > access_edges_max)
       access_edges_max = access_edges;
@@ -541,6 +547,7 @@ module guastalla_ec_tb;
       void'(pending_captures.pop_back());
     junk_from = first_edge + RESET_SETTLE;
     junk_until = longint'(2) ** 62;
+    note_macro_reset();
   endfunction
 
   // Pulse rst_n from the current negedge of clk, with random valids until shortly before initialization ends
@@ -562,6 +569,7 @@ module guastalla_ec_tb;
       #3.1;
     end
     cfg_rst_n = 1'b0;
+    note_config_reset();
     repeat (4) @(negedge cfg_clk);
     #4.3;
     cfg_rst_n = 1'b1;
@@ -832,6 +840,7 @@ module guastalla_ec_tb;
         bench_fail("too few outputs to measure cycles per sample");
       end
     end
+    report_macro_checks();
     $display("bench: longest register access %0d clk cycles from request to acknowledge low", access_edges_max);
     $display("bench: %0d requests, %0d acknowledges, %0d frames accepted, %0d outputs checked", requests_raised,
              ack_rises, frames_accepted, outputs_total);

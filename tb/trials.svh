@@ -3,6 +3,9 @@
 // The sweep covers two cfg_clk periods, so that it spans every way the request can meet a frame start.
 localparam int SWEEP_STEPS = 48;
 
+// A cfg_clk period is 22.5 clk cycles
+localparam int ACK_TRIALS = 24;
+
 // Run the bench's own streams, which need every active coefficient zero and adaptation off
 task automatic start_own_streams();
   @(negedge clk);
@@ -296,6 +299,34 @@ task automatic frame_start_sweep();
   register_check(ADDR_STATUS, 32'h0, '1, "sweep, STATUS");
 endtask
 
+// Pulse rst_n while a coefficient read is in its handshake, so that the core makes the read again at the end
+// of initialization. That edge has no fixed phase against cfg_clk, unlike a request that crosses in the normal
+// way, and the trials step it across a whole cfg_clk period with frames running. Only then can an acknowledge
+// raised before the macro access reach reg_ack early.
+task automatic acknowledge_trial(input int trial);
+  int lanes;
+  logic [31:0] data;
+  lanes = int'(id_value[7:4]) + int'(id_value[3:0]);
+  fork
+    port_access(1'b0, coefficient_address(trial % lanes, trial % COEFFICIENT_WORDS, 0), $urandom, data);
+    begin
+      wait (reg_req === 1'b1);
+      @(posedge cfg_clk);
+      repeat (trial) @(posedge clk);
+      @(negedge clk);
+      pulse_core_reset(9);
+      own_streams_from = release_edge + INIT_CYCLES - 30 + trial % SAMPLE_PERIOD;
+      own_streams_until = own_streams_from + 6 * SAMPLE_PERIOD;
+      certain_from = release_edge + INIT_CYCLES + 20;
+      optional_taken = 1'b0;
+    end
+  join
+  if (data != 0)
+    bench_fail($sformatf("acknowledge trial %0d: the read after the core reset gave %08h", trial, data));
+  while (edge_count < own_streams_until + LATENCY + SAMPLE_PERIOD)
+    @(negedge clk);
+endtask
+
 task automatic run_trials();
   if (test_name == "reset_core") begin
     @(negedge clk);
@@ -306,6 +337,9 @@ task automatic run_trials();
         initialization_trial(stream, shift);
     for (int trial = 0; trial < 6; trial++)
       core_reset_trial(trial);
+    $display("bench: core reset in %0d coefficient reads, stepped across a cfg_clk period", ACK_TRIALS);
+    for (int trial = 0; trial < ACK_TRIALS; trial++)
+      acknowledge_trial(trial);
   end
   if (test_name == "reset_cfg") begin
     @(negedge clk);

@@ -1,5 +1,34 @@
 // Reference ring SRAM model
 
+// Pins of every ring macro at its last clock edge, for the testbench checks
+package ring_pins;
+
+  localparam int MAX_MACROS = 8;
+
+  int          count = 0;
+  string       names[MAX_MACROS];
+  bit          enables[MAX_MACROS];
+  bit          writes[MAX_MACROS];
+  logic [7:0]  addresses[MAX_MACROS];
+  logic [31:0] data[MAX_MACROS];
+
+  function automatic int enroll(string name);
+    if (count >= MAX_MACROS)
+      return -1;
+    names[count] = name;
+    count++;
+    return count - 1;
+  endfunction
+
+  function automatic void publish(int index, bit enable, bit write, logic [7:0] address, logic [31:0] word);
+    enables[index] = enable;
+    writes[index] = write;
+    addresses[index] = address;
+    data[index] = word;
+  endfunction
+
+endpackage
+
 module fakeram7_256x32
 (
    rd_out,
@@ -23,6 +52,8 @@ module fakeram7_256x32
 
    reg    [BITS-1:0]        mem [0:WORD_DEPTH-1];
 
+   import ring_pins::*;
+
    // A write replaces the word, unlike the kit model, which ORs it into the old one.
    // A read in the cycle of a write returns the old word, and rd_out holds while ce_in is low.
    always @(posedge clk)
@@ -34,5 +65,15 @@ module fakeram7_256x32
          rd_out <= mem[addr_in];
       end
    end
+
+   // Publish the pins. Read in the active region of the edge, they are the values that the macro samples.
+   int pins_index = -1;
+
+   initial
+      pins_index = enroll($sformatf("%m"));
+
+   always @(posedge clk)
+      if (pins_index >= 0)
+         publish(pins_index, ce_in, we_in, addr_in, wd_in);
 
 endmodule
