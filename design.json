@@ -8,6 +8,7 @@
     "rtl/coefficient_ram.sv",
     "rtl/input_stage.sv",
     "rtl/history.sv",
+    "rtl/carry_save_compressor.sv",
     "rtl/lane.sv",
     "rtl/reduction.sv",
     "rtl/update_engine.sv",

@@ -277,34 +277,6 @@ module lane #(
     return row;
   endfunction
 
-  function automatic logic [53:0] carry_save(input logic [26:0] first, input logic [26:0] second,
-                                             input logic [26:0] third);
-    return {first ^ second ^ third, ((first & second) | (first & third) | (second & third)) << 1};
-  endfunction
-
-  // Eleven rows to a sum and a carry vector in five levels of 3:2 compression. Rows 9 and 10 join late, since
-  // row 10 comes straight from the digit registers.
-  function automatic logic [53:0] compress_rows(input logic [10:0][26:0] rows);
-    logic [53:0] level1_a;
-    logic [53:0] level1_b;
-    logic [53:0] level1_c;
-    logic [53:0] level2_a;
-    logic [53:0] level2_b;
-    logic [53:0] level3_a;
-    logic [53:0] level3_b;
-    logic [53:0] level4;
-
-    level1_a = carry_save(rows[0], rows[1], rows[2]);
-    level1_b = carry_save(rows[3], rows[4], rows[5]);
-    level1_c = carry_save(rows[6], rows[7], rows[8]);
-    level2_a = carry_save(level1_a[53:27], level1_a[26:0], level1_b[53:27]);
-    level2_b = carry_save(level1_b[26:0], level1_c[53:27], level1_c[26:0]);
-    level3_a = carry_save(rows[9], rows[10], level2_a[26:0]);
-    level3_b = carry_save(level2_a[53:27], level2_b[53:27], level2_b[26:0]);
-    level4 = carry_save(level3_b[53:27], level3_b[26:0], level3_a[53:27]);
-    return carry_save(level4[53:27], level4[26:0], level3_a[26:0]);
-  endfunction
-
   // Sign-extension constant of both products, -2 x (2^17 + 2^19 + ... + 2^25) mod 2^27, in the free top bits of
   // row 0
   localparam logic [26:0] SIGN_CONSTANT = 27'h2ac0000;
@@ -363,9 +335,33 @@ module lane #(
   logic [26:0] product_re_carry_q;
   logic [26:0] product_im_carry_q;
 
+  // Compress the rows of each part
+  logic [26:0] compressed_re;
+  logic [26:0] compressed_im;
+  logic [26:0] compressed_re_carry;
+  logic [26:0] compressed_im_carry;
+
+  carry_save_compressor #(
+    .WIDTH (27)
+  ) u_compressor_re (
+    .rows  (rows_re),
+    .sum   (compressed_re),
+    .carry (compressed_re_carry)
+  );
+
+  carry_save_compressor #(
+    .WIDTH (27)
+  ) u_compressor_im (
+    .rows  (rows_im),
+    .sum   (compressed_im),
+    .carry (compressed_im_carry)
+  );
+
   always_ff @(posedge pipeline_clk) begin
-    {product_re_q, product_re_carry_q} <= compress_rows(rows_re);
-    {product_im_q, product_im_carry_q} <= compress_rows(rows_im);
+    product_re_q <= compressed_re;
+    product_re_carry_q <= compressed_re_carry;
+    product_im_q <= compressed_im;
+    product_im_carry_q <= compressed_im_carry;
   end
 
   // Accumulate, cleared by the first product at E5

@@ -104,32 +104,6 @@ module update_engine #(
     return row;
   endfunction
 
-  function automatic logic [45:0] carry_save(input logic [22:0] first, input logic [22:0] second,
-                                             input logic [22:0] third);
-    return {first ^ second ^ third, ((first & second) | (first & third) | (second & third)) << 1};
-  endfunction
-
-  function automatic logic [45:0] compress_rows(input logic [10:0][22:0] rows);
-    logic [45:0] level1_a;
-    logic [45:0] level1_b;
-    logic [45:0] level1_c;
-    logic [45:0] level2_a;
-    logic [45:0] level2_b;
-    logic [45:0] level3_a;
-    logic [45:0] level3_b;
-    logic [45:0] level4;
-
-    level1_a = carry_save(rows[0], rows[1], rows[2]);
-    level1_b = carry_save(rows[3], rows[4], rows[5]);
-    level1_c = carry_save(rows[6], rows[7], rows[8]);
-    level2_a = carry_save(level1_a[45:23], level1_a[22:0], level1_b[45:23]);
-    level2_b = carry_save(level1_b[22:0], level1_c[45:23], level1_c[22:0]);
-    level3_a = carry_save(rows[9], rows[10], level2_a[22:0]);
-    level3_b = carry_save(level2_a[45:23], level2_b[45:23], level2_b[22:0]);
-    level4 = carry_save(level3_b[45:23], level3_b[22:0], level3_a[45:23]);
-    return carry_save(level4[45:23], level4[22:0], level3_a[22:0]);
-  endfunction
-
   // Sign-extension constant of both products, -2 x (2^13 + 2^15 + ... + 2^21) mod 2^23
   localparam logic [22:0] SIGN_CONSTANT = 23'h2ac000;
 
@@ -166,10 +140,34 @@ module update_engine #(
   logic [2:0]  product_lane_q;
   logic        product_valid_q;
 
+  // Compress the rows of each part
+  logic [22:0] compressed_re;
+  logic [22:0] compressed_im;
+  logic [22:0] compressed_re_carry;
+  logic [22:0] compressed_im_carry;
+
+  carry_save_compressor #(
+    .WIDTH (23)
+  ) u_compressor_re (
+    .rows  (rows_re),
+    .sum   (compressed_re),
+    .carry (compressed_re_carry)
+  );
+
+  carry_save_compressor #(
+    .WIDTH (23)
+  ) u_compressor_im (
+    .rows  (rows_im),
+    .sum   (compressed_im),
+    .carry (compressed_im_carry)
+  );
+
   always_ff @(posedge clk) begin
     if (sample_valid_q) begin
-      {gradient_re_q, gradient_re_carry_q} <= compress_rows(rows_re);
-      {gradient_im_q, gradient_im_carry_q} <= compress_rows(rows_im);
+      gradient_re_q <= compressed_re;
+      gradient_re_carry_q <= compressed_re_carry;
+      gradient_im_q <= compressed_im;
+      gradient_im_carry_q <= compressed_im_carry;
       product_lane_q <= sample_lane_q;
     end
   end
