@@ -5,8 +5,9 @@ The carry-save compressor of the Booth products is written twice, as functions,
 in the lane (27 bits) and in the update engine (23 bits). A single module
 ``carry_save_compressor`` with a ``WIDTH`` parameter was tried in its place,
 with both users instantiating it and every register, port and signal name kept.
-The function is proven unchanged, but the synthesized netlist is not the same,
-so the RTL stays at the frozen version and the change is not committed.
+The function is proven unchanged by an equivalence check of the two synthesized
+netlists, so the module replaced the functions (commit f75050c), although ABC
+maps it to a slightly different gate netlist.
 
 Equivalence
 -----------
@@ -70,9 +71,9 @@ mapping, so the difference comes from ABC, which maps the same logic differently
 when the netlist reaches it in another order. A second form of the module, which
 keeps the two original functions inside it and assigns its outputs from them,
 gave 44,693 cells and 6,763.75 um2, so the difference does not come from one way
-of writing the module. Because the sign-off setup margin
-at SS is a few picoseconds, a new netlist would need the whole flow rerun, and
-the change was held back.
+of writing the module. The equivalence proof is the evidence that the function
+is unchanged, and the first form was committed. The whole flow is rebuilt from
+the new netlist, so every later layout figure comes from it.
 
 Testbench
 ---------
@@ -86,4 +87,5 @@ testbench work in progress elsewhere did not elaborate at the time.
 Not run
 -------
 
-Placement, timing and sign-off were not run on the module version.
+Placement, timing and sign-off of the module version are reported by the
+closure runs that follow it, not here.
