@@ -6,8 +6,10 @@ port. Four mutants had survived the previous bench (commit 52d28cb) because each
 see, or, in one case, changes the internal acknowledge at a moment that the 50 MHz ``cfg_clk`` never samples. The
 new checks catch all four.
 
-``signoff run signoff/guastalla_ec.toml --only design,bench,coverage,mutants`` on the frozen RTL with the bench
-of commit 416348c passed all four checks. The eleven runs take 4.2 s of simulation together.
+``signoff run signoff/guastalla_ec.toml --only design,bench,coverage,mutants`` on the RTL of commit 1cd2c37, with
+the bench of commit 416348c, passed all four checks. The eleven runs take 4.2 s of simulation together. An earlier
+run of the same bench on a working copy with the carry-save compressor as its own module, before commit f75050c,
+also caught 30 of 30 and 20 of 20, with 612 of 612 lines covered.
 
 .. list-table::
    :header-rows: 1
