@@ -112,7 +112,8 @@ that edge or earlier. With the bulk delay ``D`` of that reference in effect for 
 
 ``D`` runs from 0 to 256 samples, which covers 2.5 us at 102.4 Msps. A delay of 0 selects the newest sample,
 which stands in the holding register. The ring is read at most once a frame and written once for each reference
-sample, and a read and a write never share an edge. These internal events never change which sample a frame
+sample, and a read and a write never share an edge. After initialization nothing but accepted reference samples
+writes the ring. These internal events never change which sample a frame
 selects, whatever the timing of a reference valid against the frame.
 
 Adaptation
@@ -171,6 +172,9 @@ same slots, so their accumulators finish together.
      - subtraction and rounding
    * - E18
      - saturation and output register, ``out_valid`` high for one cycle
+
+Outside reset and initialization a coefficient macro is enabled only at E2 to E11 of a frame, at E12 for the
+update or a port access, and at the one edge of each register-port access that reaches its lane.
 
 The latency from the received-sample register to the output register is 18 cycles, against the limit of 20.
 With back-to-back frames E12 of frame ``m`` is E1 of frame ``m + 1``, so the spare slot is the only macro edge
@@ -265,6 +269,8 @@ macro sees one write. An I-half read brings the whole word back, returns its I p
 Q-half read of the same word returns the staged part. A staged half stays valid until it is replaced by the next
 half of its kind, or until a configuration reset clears it. A Q-half write or read that finds no valid staged
 half of the same word leaves the macro unchanged, reads 0 and sets the half-order error in ``PORT_STATUS``.
+Every I-half read and every Q-half write with a valid staged I half makes exactly one macro access, and no other
+coefficient access makes one.
 
 While frames run, the port reaches a coefficient macro only in the spare slot of a frame, and it has priority
 there. When no frame is running or starting, the port may use any edge of the macro.
@@ -282,6 +288,10 @@ while the other domain captures them.
 Both resets are active low and asynchronous at the pins. Each passes through two plain flops of its own clock
 before it clears anything, so both its assertion and its release are synchronous to that clock, and every clear
 in the design is synchronous. In ``scan_mode`` the synchronizer output follows the reset pin.
+
+The core raises its acknowledge only after the macro access of a coefficient access has completed, so
+``reg_ack`` rises no earlier than the third rising edge of ``cfg_clk`` after that macro edge (the core's
+acknowledge, two synchronizer flops and the ``reg_ack`` register).
 
 A core reset alone (``rst_n``) clears the core, its registers and its handshake levels, and starts the
 initialization sequence, which writes zeros to all 256 words of both rings and all 32 words of every coefficient
@@ -417,6 +427,31 @@ bands, with the macro clock pins on the register tree. Flops and clock buffers a
 estimated on M5, because the insertion budget of 350 ps leaves no room for RVT buffers across the die. Skew must
 stay within 80 ps over every sink, macro clock pins included, and the port registers must stand near the mean
 arrival, since sign-off allows them 5% of the period or 30 ps.
+
+Guard band
+~~~~~~~~~~
+
+A rebuild of the same commit can move the routed slack by a few picoseconds, so the routed and extracted block
+is closed to a guard band above the limits. The guard band is the project's margin for rebuilds and is not a
+requirement of the statement of work.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Guard band
+   * - Setup slack of ``clk`` at SS in ``func``
+     - at least +9 ps (1% of the period)
+   * - Hold slack at SS and FF, in ``func`` and ``shift``
+     - at least +5 ps
+   * - Total negative slack
+     - none
+   * - Slew, capacitance and fanout
+     - no violation
+
+The flow repairs setup to a margin of 12 ps and hold to 10 ps over its placement and global-route estimates,
+and fixes slews and loads to 20% inside their limits. The estimates read a few picoseconds better than the
+extracted layout on the long wires toward the coefficient macros, which the 12 ps margin covers.
 
 Power
 -----
