@@ -28,5 +28,7 @@ set block_slice_accumulator_offset 6.0
 # Placement and repair
 set block_place_density 0.65
 set block_place_padding 1
-set block_setup_margin 0
+set block_setup_margin 12
 set block_hold_margin 10
+set block_slew_margin 20
+set block_cap_margin 20

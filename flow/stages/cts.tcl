@@ -31,7 +31,7 @@ puts "Clock: report written to $report"
 
 # Slew, capacitance and fanout, then setup at SS and hold at FF. Both scan inputs
 # stay free, so the hold repair covers the shift paths along the chains too.
-repair_design
+repair_design -slew_margin $block_slew_margin -cap_margin $block_cap_margin
 slice_keep_masters
 repair_timing -setup -setup_margin $block_setup_margin -repair_tns 100
 slice_keep_masters

@@ -7,7 +7,7 @@ flow_read_sdc
 estimate_parasitics -placement
 
 # Slew, capacitance and fanout, then setup at SS and hold at FF
-repair_design
+repair_design -slew_margin $block_slew_margin -cap_margin $block_cap_margin
 slice_keep_masters
 repair_timing -setup -setup_margin $block_setup_margin -repair_tns 100
 slice_keep_masters
