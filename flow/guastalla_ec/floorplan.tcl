@@ -60,9 +60,9 @@ set utilization_tolerance 0.01
 puts [format "Floorplan: cells %.1f um2, macros %.1f um2, fixed core %.3f x %.3f um, %d rows, %.2f%% utilization" \
   $cell_area $macro_area $core_width $core_height $rows [expr {100 * $utilization}]]
 if {abs($utilization - $block_utilization) > $utilization_tolerance} {
-  flow_fail [format "the synthesized area of %.1f um2 fills the fixed core of %.1f um2 to %.2f%%, outside %.0f%% +/- %.0f points, so the outline needs a new derivation" \
+  flow_fail [format "the synthesized area of %.1f um2 fills the fixed core of %.1f um2 to %.2f%%, more than %.0f point from %.0f%%, so the outline needs a new derivation" \
     [expr {$cell_area + $macro_area}] [expr {$core_width * $core_height}] [expr {100 * $utilization}] \
-    [expr {100 * $block_utilization}] [expr {100 * $utilization_tolerance}]]
+    [expr {100 * $utilization_tolerance}] [expr {100 * $block_utilization}]]
 }
 
 initialize_floorplan -site $platform_site \
