@@ -321,7 +321,6 @@ puts "Stitch: order written to $chain_file"
 # Legalize the port buffers
 global_connect
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 if {![slice_check]} {
   flow_fail "slice columns moved"
