@@ -34,8 +34,9 @@ step vectors_current python3 model/cases.py --check
 # Run the testbench and the mutants under sign-off
 step function signoff run signoff/guastalla_ec.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_function
 
-# Run the flow through global placement
+# Run the flow through global placement, then repair and scan stitching
 step flow make place NUM_THREADS=8
+step stitch make stitch NUM_THREADS=8
 
 # Judge the constraints and taps on the placed database
 step early signoff run signoff/guastalla_ec.toml --early "$build/5_place.odb" -j 8 --out build/signoff/ci_early
@@ -44,6 +45,11 @@ step early signoff run signoff/guastalla_ec.toml --early "$build/5_place.odb" -j
 step floorplan_check scripts/check_floorplan.sh "$build/2_floorplan.odb" floorplan
 step placed_check scripts/check_floorplan.sh "$build/5_place.odb" placed
 step floorplan_check_negative tests/floorplan/test_check_floorplan.sh "$build/2_floorplan.odb"
+step chains_check scripts/check_floorplan.sh "$build/7_stitch.odb" placed chains
+step scan_ports_negative tests/floorplan/test_check_scan_ports.sh "$build/7_stitch.odb"
+
+# See the build comparison fail on a changed stage
+step compare_builds_negative tests/compare_builds/test_compare_builds.sh
 
 if [ ${#failures[@]} -gt 0 ]; then
     echo "ci: failed steps: ${failures[*]}"
