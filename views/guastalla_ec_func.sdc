@@ -742,22 +742,6 @@ set_timing_derate -cell_delay -early 0.9000 [get_lib_cells {fakeram_32x46/fakera
 set_timing_derate -cell_check -early 1.1000 [get_lib_cells {fakeram_32x46/fakeram_32x46}]
 set_timing_derate -cell_delay -late 1.1000 [get_lib_cells {fakeram_32x46/fakeram_32x46}]
 set_timing_derate -cell_check -late 1.1000 [get_lib_cells {fakeram_32x46/fakeram_32x46}]
-set_timing_derate -cell_delay -early 0.9000 [get_lib_cells {fakeram7_256x32/fakeram7_256x32}]
-set_timing_derate -cell_check -early 1.1000 [get_lib_cells {fakeram7_256x32/fakeram7_256x32}]
-set_timing_derate -cell_delay -late 1.1000 [get_lib_cells {fakeram7_256x32/fakeram7_256x32}]
-set_timing_derate -cell_check -late 1.1000 [get_lib_cells {fakeram7_256x32/fakeram7_256x32}]
-set_timing_derate -cell_delay -early 0.9000 [get_lib_cells {fakeram_32x46/fakeram_32x46}]
-set_timing_derate -cell_check -early 1.1000 [get_lib_cells {fakeram_32x46/fakeram_32x46}]
-set_timing_derate -cell_delay -late 1.1000 [get_lib_cells {fakeram_32x46/fakeram_32x46}]
-set_timing_derate -cell_check -late 1.1000 [get_lib_cells {fakeram_32x46/fakeram_32x46}]
-set_timing_derate -cell_delay -early 0.9000 [get_lib_cells {fakeram7_256x32/fakeram7_256x32}]
-set_timing_derate -cell_check -early 1.1000 [get_lib_cells {fakeram7_256x32/fakeram7_256x32}]
-set_timing_derate -cell_delay -late 1.1000 [get_lib_cells {fakeram7_256x32/fakeram7_256x32}]
-set_timing_derate -cell_check -late 1.1000 [get_lib_cells {fakeram7_256x32/fakeram7_256x32}]
-set_timing_derate -cell_delay -early 0.9000 [get_lib_cells {fakeram_32x46/fakeram_32x46}]
-set_timing_derate -cell_check -early 1.1000 [get_lib_cells {fakeram_32x46/fakeram_32x46}]
-set_timing_derate -cell_delay -late 1.1000 [get_lib_cells {fakeram_32x46/fakeram_32x46}]
-set_timing_derate -cell_check -late 1.1000 [get_lib_cells {fakeram_32x46/fakeram_32x46}]
 ###############################################################################
 # Design Rules
 ###############################################################################

@@ -1,10 +1,10 @@
 # Hand-off views
 
-.PHONY: views views-commit
+.PHONY: views views-commit pin-table model-check
 
 VIEW_CORNERS := SS TT FF
 VIEW_MODES := func shift
-COMMITTED_VIEWS := $(BLOCK).lef $(foreach corner,$(VIEW_CORNERS),$(BLOCK)_$(corner).lib) \
+COMMITTED_VIEWS := $(BLOCK).lef $(foreach corner,$(VIEW_CORNERS),$(BLOCK)_$(corner).lib $(BLOCK)_$(corner)_early.lib) \
   $(foreach mode,$(VIEW_MODES),$(BLOCK)_$(mode).sdc)
 
 views: $(VIEWS)/$(BLOCK).lef
@@ -33,3 +33,13 @@ views-commit: $(if $(filter $(VIEWS),$(VIEWS_FROM)),$(VIEWS)/$(BLOCK).lef)
 	@mkdir -p views
 	cp $(addprefix $(VIEWS_FROM)/,$(COMMITTED_VIEWS)) views/
 	@head -qn 1 $(addprefix views/,$(COMMITTED_VIEWS))
+	$(MAKE) pin-table
+
+# Pin table of the integration notes, from the committed abstract
+pin-table:
+	$(PYTHON) scripts/pin_table.py views/$(BLOCK).lef doc/integration_pins.rst
+
+# Port slacks of each corner's Liberty model against the extracted block
+MODEL_CHECK_OUT := $(BUILD)/model_check
+model-check: $(VIEWS)/$(BLOCK).lef
+	$(PYTHON) scripts/check_model.py $(VIEWS) $(BUILD)/12_final.odb $(MODEL_CHECK_OUT) --threads $(NUM_THREADS)
