@@ -60,6 +60,11 @@ pins is 0.072 um. The floorplan check with chains passed 52 of 52 items on
 
    scan_shift: 8 of 8 chains shift correctly, 0 misses
 
+The stitch stage was then repeated on commit 36a372e, where the stitched
+database is mirrored in a session of its own. The ports came out at the same
+places, the port paths below are unchanged, the floorplan check again passed
+52 of 52 items, and the scan shift again passed on all eight chains.
+
 The table gives the port path of each chain, as the distance from the
 ``scan_in`` pin to the first flop plus the distance from the last flop to the
 ``scan_out`` pin, measured centre to centre along x and y. The port buffers
@@ -165,5 +170,4 @@ Not checked
 
 The flow was run only through scan stitching. The clock tree, routing and
 timing with the new pins and port buffers, and the ``shift`` mode timing of
-the port paths, will be judged by the next full build. The new test needs a
-stitched database, so it is not part of ``make ci``, which stops at placement.
+the port paths, will be judged by the next full build.
