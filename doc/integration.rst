@@ -1,0 +1,392 @@
+Guastalla-EC integration notes
+==============================
+
+Guastalla-EC is a full-duplex echo and adjacent-leakage canceller, hardened as one flat ASAP7 block with a core
+clock ``clk`` of 1.1264 GHz and a 50 MHz register port on ``cfg_clk``. These notes tell you how to place, connect,
+clock, time and test the block in your chip. The behaviour of the block is fixed in the Guastalla-EC
+specification, and the ports, the registers and the outcome of colliding requests are given in the Guastalla-EC
+interface description.
+
+Figures are taken from run record First sign-off unless a figure names another run. Timing of the Liberty models
+comes from run record Liberty model check.
+
+Hand-off views
+--------------
+
+``make views`` builds the views of the final database under ``build/guastalla_ec/views``. The small views are
+committed under ``views/``, and sign-off compares them with the views of each new build.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Notes
+   * - Abstract
+     - ``guastalla_ec.lef``
+     - outline, pins, supply straps, obstructions
+   * - Timing models, late
+     - ``guastalla_ec_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - one corner each, functional mode
+   * - Timing models, early
+     - ``guastalla_ec_SS_early.lib``, ``_TT_early.lib``, ``_FF_early.lib``
+     - the same, with early clock-to-output arcs, read with ``read_liberty -min``
+   * - Constraints
+     - ``guastalla_ec_func.sdc``, ``guastalla_ec_shift.sdc``
+     - the block's own modes, self-contained
+   * - Layout
+     - ``12_final.gds``
+     - built by ``make gds``, with empty memory cells
+   * - Netlist
+     - ``guastalla_ec.v``
+     - built, without filler cells
+   * - Parasitics
+     - ``guastalla_ec_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - built
+
+The ASAP7 extraction rules hold one model only, so one extraction serves all three corners and the SS and FF
+parasitics are copies of the TT extraction. Each committed view carries a first line that names the script that
+wrote it. The built views are not committed.
+
+Outline and pins
+----------------
+
+The block is a rectangle of 161.46 x 81.81 um (13,209 um2, First sign-off). Its core is 159.30 x 79.65 um, set
+1.08 um inside every edge. Every signal pin sits on the outline. The sample streams are on M4 on the west and east
+edges, and the register port, the clocks, the resets and the scan ports are on M5 on the north and south edges.
+
+.. include:: integration_pins.rst
+
+The pin table is generated from the abstract by ``scripts/pin_table.py``. The scan ports are being moved under
+their chains, so you must take the positions from the table that the release abstract gives, not from this one.
+
+Supplies
+--------
+
+The supply pins ``VDD`` and ``VSS`` are the block's M8 straps, listed in the table above. Each net has eight
+straps 1.60 um wide across the core, repeating every 10.8 um, and each ``VSS`` strap lies 2.0 um below a ``VDD``
+strap. You connect every strap from your M9 mesh with vias. No supply pin is placed below M8, and the block has no
+second supply.
+
+Keep-outs
+---------
+
+The abstract obstructs M1 to M8 over the whole outline, so only M9 is free over the block. You must keep your
+cells and your M1 to M8 wiring outside the outline. The memories sit inside the core with their own 2 um halos,
+which have no effect on your floorplan. The stream pins and the register pins gather in short bands, so you
+should place your drivers and receivers next to those bands, as the assumed 4 fF load (about 20 um of route)
+requires.
+
+Clocks
+------
+
+``clk`` enters on M5 at the southwest corner (1.0 um from the west end of the south edge) and ``cfg_clk`` on M5 at
+the west end of the north edge. The two clocks are asynchronous. Inside the block each clock has its own tree,
+with the memories' clock pins on the register tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock and corner
+     - Insertion delay (ps)
+     - Skew (ps)
+     - Run
+   * - ``clk``, SS
+     - 285.2
+     - 32.2
+     - First sign-off
+   * - ``clk``, FF
+     - 176.2
+     - 27.4
+     - First sign-off
+   * - ``cfg_clk``, SS
+     - 115.8
+     - 7.7
+     - First sign-off
+
+The insertion delay above is the latest arrival at a register or memory clock pin, counted from the clock source
+with the assumed ``BUFx4_ASAP7_75t_L`` driver and with the 5% derate. No figure was taken at TT.
+
+The Liberty models give the clock latency inside the block as ``min_clock_tree_path`` and
+``max_clock_tree_path`` arcs on ``clk`` and ``cfg_clk``. These are the earliest and the latest nominal arrival
+from the pin at the block's registers, without derate and without your driver. You use them as the insertion
+delay of the pin when you balance your clock tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` in the model, min and max (ps)
+     - ``cfg_clk`` in the model, min and max (ps)
+     - ``clk`` budget reference, late and early (ps)
+     - ``cfg_clk`` budget reference, late and early (ps)
+   * - SS
+     - 203.9, 247.1
+     - 83.6, 95.3
+     - 264.9, 225.6
+     - 112.7, 96.4
+   * - TT
+     - 153.5, 189.7
+     - 62.2, 72.6
+     - 196.6, 168.2
+     - 83.7, 71.8
+   * - FF
+     - 124.9, 157.1
+     - 50.2, 59.9
+     - 158.8, 136.6
+     - 67.5, 58.1
+
+All figures in this table come from run Liberty model check. The budget reference is the clock arrival at the
+register nearest the mean arrival, which the port budgets of ``guastalla_ec_func.sdc`` count from. It includes
+the assumed driver and the 5% derate, so it is later than the model's figures.
+
+The port budgets below count from that reference, not from the pin. You meet the pin correctly when your
+converter registers, which launch ``rx_*`` and ``ref_*`` and capture ``out_*``, are clocked at about the same
+time as the block's registers. In practice your clock tree treats the ``clk`` pin as a sink with the model's
+insertion delay, so that the clock reaches the pin earlier than your converter registers by that delay. If your
+converter registers are clocked when the clock reaches the pin instead, the inputs lose about 250 ps of hold
+margin at SS and the outputs lose as much setup margin. With the Liberty models in your timing run these offsets
+are timed for you, because the models' arcs are referred to the pins.
+
+Resets and bring-up
+-------------------
+
+Both resets are active low and asynchronous at the pins. Each passes through two plain flops of its own clock, so
+its assertion and its release are both synchronous inside the block, and you need no reset synchronizer of your
+own. ``rst_n`` belongs to ``clk`` and ``cfg_rst_n`` to ``cfg_clk``. In the constraints each raw reset is bounded
+to one ``clk`` period (887.784 ps) to the first synchronizer flop, with hold cut.
+
+A core reset alone (``rst_n``) clears the core, its registers, its coefficients and its handshake levels, and
+starts an initialization that writes zeros to every memory word in 256 cycles. Outputs stop, and frame and
+sample numbering restart at 0. A register request that has not been acknowledged waits for the initialization to
+end and then runs again with the same held data.
+
+A configuration reset alone (``cfg_rst_n``) clears the ``cfg_clk`` side. It drops ``reg_ack`` and the request
+level and invalidates both staged coefficient halves. The streams are not affected, and the core keeps its
+configuration and coefficients. A request that you still hold after the reset runs again as a new access.
+
+You bring the block up in this order:
+
+#. Start both clocks, then release ``rst_n`` and ``cfg_rst_n`` in either order.
+#. Read ``ID``. The access is acknowledged once the initialization has ended.
+#. Load the coefficients, I half then Q half for each word.
+#. Write the bulk delays, the step registers and ``CONTROL``.
+#. Start the reference streams, then the received stream.
+
+After a core reset alone you repeat the sequence from step 2.
+
+Port timing
+-----------
+
+Every port is assumed to be driven by a ``BUFx4_ASAP7_75t_L`` and loaded with 4 fF, which is about a 20 um route
+and two receivers. Budgets count from the mean clock arrival at the block's registers. The ``-min`` delay of every
+budget is 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Budget in ``func`` (ps)
+     - Budget in ``shift`` (ps)
+   * - ``rx_*`` in
+     - ``clk``
+     - 355
+     - 4000
+   * - ``ref_*`` in
+     - ``clk``
+     - 445
+     - 4000
+   * - ``out_*`` out
+     - ``clk``
+     - 400
+     - 4000
+   * - ``reg_*`` in and out
+     - ``cfg_clk``
+     - 8000 (40% of 20 ns)
+     - 4000
+   * - ``scan_in[6:0]``, ``scan_out[6:0]``
+     - ``clk``
+     - 355
+     - 4000
+   * - ``scan_in[7]``, ``scan_out[7]``
+     - ``cfg_clk``
+     - 8000
+     - 4000
+   * - ``rst_n``, ``cfg_rst_n``
+     - none
+     - one ``clk`` period to the first synchronizer flop
+     - 6000 to every flop of the domain
+
+Each output budget is the time left to your capture register, and each input budget is the time your launching
+register and your route may take. ``scan_en`` and ``scan_mode`` are held constant in both modes.
+
+You can time the block at your level in two ways. Flat, you read the netlist, its SPEF of the corner and
+``guastalla_ec_func.sdc`` or ``guastalla_ec_shift.sdc``. With the models, you read the late model of the corner
+and, for hold, its early model with ``read_liberty -min``. The models' setup and hold values carry the block's
+own derates (5% on cells and nets, 10% on the memories), and their clock-to-output arcs are nominal, so you apply
+your own cell derate to them. The models describe the functional mode only.
+
+The models were timed against the extracted block at all three corners with these budgets, drivers and loads
+(run Liberty model check). Every port slack of the models lies within 6 ps of the block's. The worst difference
+is 5.7 ps at SS, 4.8 ps at TT and 3.9 ps at FF. Through the models, setup at the inputs on ``clk`` and hold at
+the outputs on ``clk`` read up to that much more slack than the block, so you should keep that margin on those
+paths.
+
+Register port
+-------------
+
+The register port uses a four-phase handshake on ``cfg_clk``. You raise ``reg_req`` with ``reg_write``,
+``reg_addr`` and ``reg_wdata``, and hold all four until ``reg_ack`` rises. You then drop ``reg_req``, ``reg_ack``
+falls after it, and you may raise a new request once ``reg_ack`` is low. Read data is valid while ``reg_ack`` is
+high. Every access is acknowledged once. An access that reaches the core takes about 140 ns (seven ``cfg_clk``
+cycles) in the testbench, and a coefficient access in traffic can wait up to one frame for its slot. The
+collisions between accesses, updates and resets are listed in the Guastalla-EC interface description, section
+Where requests meet.
+
+Test
+----
+
+The block has eight scan chains of ``SDFHx1`` flops. ``SDFHx1`` has only an inverted output, so a chain inverts
+at every flop, and your pattern generator must count that. Chains 0 to 6 are clocked by ``clk`` and chain 7 by
+``cfg_clk``. The chain order is written by the stitch stage to ``build/guastalla_ec/scan_chains.txt``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Clock
+     - Flops
+     - Input
+     - Output
+   * - 0
+     - ``clk``
+     - 731
+     - ``scan_in[0]``
+     - ``scan_out[0]``
+   * - 1
+     - ``clk``
+     - 731
+     - ``scan_in[1]``
+     - ``scan_out[1]``
+   * - 2
+     - ``clk``
+     - 731
+     - ``scan_in[2]``
+     - ``scan_out[2]``
+   * - 3
+     - ``clk``
+     - 732
+     - ``scan_in[3]``
+     - ``scan_out[3]``
+   * - 4
+     - ``clk``
+     - 731
+     - ``scan_in[4]``
+     - ``scan_out[4]``
+   * - 5
+     - ``clk``
+     - 731
+     - ``scan_in[5]``
+     - ``scan_out[5]``
+   * - 6
+     - ``clk``
+     - 732
+     - ``scan_in[6]``
+     - ``scan_out[6]``
+   * - 7
+     - ``cfg_clk``
+     - 210
+     - ``scan_in[7]``
+     - ``scan_out[7]``
+
+The chains hold 5,329 flops in all (First sign-off, own scan shift check, which shifted every chain without
+loss).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_en``
+     - ``scan_mode``
+     - Clocks
+   * - Functional (``func``)
+     - 0
+     - 0
+     - ``clk`` 1.1264 GHz, ``cfg_clk`` 50 MHz
+   * - Scan shift (``shift``)
+     - 1
+     - 1
+     - both 100 MHz
+
+With ``scan_mode`` at 1 the reset synchronizers pass ``rst_n`` and ``cfg_rst_n`` straight through, so your tester
+controls the resets. Every clock gate is open while ``scan_en`` is 1.
+
+The four-state reset simulation of the final netlist leaves no control output unknown after reset, but
+``scan_out`` stays unknown (5 bits at the end of the run, First sign-off), because the last flops of the chains
+are pipeline registers without reset. You must mask ``scan_out`` until you have shifted each chain through once.
+
+Power
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - Power in the workload run at TT
+     - 43.7 mW, 35.3 mW of it in the memories
+     - First sign-off
+   * - Memory power assumed for the IR drop
+     - 1.5 mW each coefficient memory, 0.5 mW each history memory, 10 mW in all
+     - specification
+   * - Static IR drop
+     - 1.68% (11.7 mV), limit 3% of the supply on each rail
+     - First sign-off
+   * - Flops behind a clock gate
+     - 3,972 of 5,329 (74.5%), behind 12 gates
+     - First sign-off, final netlist
+
+The IR drop was computed with the supply fed over all the block's M8 straps. Your drop from the bumps to the
+straps comes on top of it.
+
+What was not checked
+--------------------
+
+Paths through the memories and their power rest on their typical-only views, derated by 10% at every corner. The
+DRC deck ran on 36 of the 153 windows of the die. LVS traced metal and vias to the cells' pins with the memories
+as black boxes. The comparison with the RTL was made with ``scan_en`` at 0 and leaves out ``scan_out``, and the
+activity for power comes from a run without cell delays. ASAP7 has no antenna rules, so no antenna check was run.
+
+The ECO stage found nothing to repair, so its repair branch did not run on the signed-off database. A rebuild
+from a clean checkout showed that the clock tree stage is not repeatable to the byte at 8 threads, so a rebuilt
+layout can differ from these figures by a few picoseconds.
+
+The Liberty models were checked in the functional mode only, and the parasitics of all three corners come from
+the one extraction.
+
+Slice placement script
+----------------------
+
+The lanes' delay-line, product and accumulator registers are placed by a script in bit-ordered columns, and
+the script is part of the delivery. ``flow/lib/slice.tcl`` holds the procedures, ``flow/stages/slice.tcl`` is
+the stage that calls them, and ``flow/stages/slice_check.tcl`` checks a placed database or DEF.
+
+The script reads the lane registers by their instance names (``gen_lane[N].u_lane.`` followed by
+``delay_line_q``, ``product_re_q``, ``product_re_carry_q``, ``product_im_q``, ``product_im_carry_q``,
+``accumulator_re_q`` or ``accumulator_im_q`` and the bit), the coefficient memory of each lane, the lane bands
+below the north strip, and the settings in ``flow/guastalla_ec/setup.tcl`` (the memory halo, the gap and the
+product and accumulator offsets). It places each column east of the coefficient memory columns, bit 0 in the
+lowest row and one flop a row, fixes the flops, and records each flop's master so that later stages can restore
+it.
+
+To run it on another database, you export ``FLOW_DIR``, ``FLOW_BLOCK_DIR`` and ``FLOW_OUT`` as the Makefile does,
+put the scan-swapped database in ``$FLOW_OUT/3_scan.odb``, and run
+``openroad -no_init -exit flow/stages/slice.tcl``, which writes ``$FLOW_OUT/4_slice.odb``. The register names
+must be those of the RTL. A register renamed there is no longer found, and the check then fails on the gap in its
+column.
+
+To check the columns on the final DEF, you run ``make slice-check DESIGN=build/guastalla_ec/12_final.def``. It
+fails unless every scripted register stands in its column, in bit order, with its recorded master. On the
+signed-off DEF it passed for 2,184 registers in 6 lanes (First sign-off).
