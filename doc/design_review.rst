@@ -126,3 +126,73 @@ Second review
        holds its term until frame ``m`` uses it, the engine holds the error that is not yet used, and the lane
        clocks stay open until the terms for the next frame have arrived.
      - ``streams`` (pause with two pending updates)
+
+Closure and hand-off review
+---------------------------
+
+The third review read the first signed-off layout, its rebuild and its run records against the hand-off that a
+chip team needs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R14
+     - Two builds of one commit gave byte-identical databases through stitching but different tree databases, and
+       global route then read +2.1 ps and +8.8 ps of setup slack. ``optimize_mirroring``, run in the session that
+       had repaired the placement, flipped 17,383 cells in one run and 17,381 in the other from the same input.
+     - serious
+     - Mirroring runs in a session that has only read the database (``flow/stages/mirror.tcl``) after repair,
+       stitching and the tree, and every build runs at the pinned thread count.
+     - ``scripts/compare_builds.sh`` on two builds of one commit (run record Repeatable builds), its negative test
+   * - R15
+     - The first sign-off passed with +3.6 ps of setup at SS and +5.2 ps of hold at FF, so a rebuild that moves a
+       few picoseconds can fail. The worst path began on a 273 ps slew and its placement estimate read 2.6 ps
+       better than the extracted layout.
+     - serious
+     - A guard band in the specification (+9 ps setup, +5 ps hold, no slew, load or fanout miss), setup repaired
+       to a 12 ps margin and slews and loads to 20% inside their limits, and the ECO stage as the place for the
+       last fixes.
+     - the release sign-off run and the worst-endpoint list by class (run record Release sign-off)
+   * - R16
+     - Every ``scan_in`` pin stood near x = 4 um and every ``scan_out`` pin near x = 80 um, so the eastern chains
+       carried port wires of up to 1,690 um.
+     - minor
+     - Each chain's ports are placed on the south edge under its first and last flops, found by query after
+       stitching.
+     - the floorplan check's chain items and their negative test (run record Scan ports under their chains)
+   * - R17
+     - The ECO stage's repair branch had never run on a real miss, and on a scratch database it stopped in the
+       resizer (``RSZ-0074``) and once in the global router.
+     - serious
+     - See the run record ECO stage proof.
+     - run record ECO stage proof
+   * - R18
+     - The carry-save compressor was written twice, as functions in the lane and in the update engine.
+     - minor
+     - One module with its width as a parameter, used by both.
+     - ``scripts/equiv_compressor.sh`` against the frozen RTL (run record Compressor module)
+   * - R19
+     - Four mutants survived: lane 4's ``ce_in`` stuck at 1, a port access's served flag stuck at 0, a deferred ring
+       write during initialization, and the acknowledge raised at decode.
+     - minor
+     - Checks of the memory macro pins in every bench run, from the frame schedule, the register map and the
+       reset rules of the specification.
+     - sign-off item mutants, ``tb/planted_faults.sh`` (run record Mutants and coverage)
+   * - R20
+     - The hand-off views were written from an SDC that read project variables, were not kept, and no check showed
+       that the Liberty models give the block's own port timing.
+     - minor
+     - See the run record Liberty model check.
+     - sign-off item rebuilt, run record Liberty model check
+   * - R21
+     - The floorplan derived the die from each new synthesis, so the outline could move after RTL freeze.
+     - minor
+     - The floorplan holds the frozen 161.46 x 81.81 um die and stops with a message when a synthesis would need
+       another outline.
+     - the locked ``die_area_um2`` goal, the floorplan stage's stop

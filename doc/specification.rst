@@ -322,9 +322,10 @@ Floorplan
 ---------
 
 The block is a rectangle twice as wide as it is tall, sized for 54% utilization from the synthesized area. The data
-flows from west to east and the lanes are stacked from north to south. The sizes below are derived by
-``flow/guastalla_ec/floorplan.tcl`` from the synthesized area of the six-lane build that was signed off (run
-record of the first sign-off).
+flows from west to east and the lanes are stacked from north to south. The sizes below were derived once from the
+synthesized area of the six-lane build that was signed off (run record of the first sign-off) and are fixed since
+the RTL freeze. The floorplan script holds them as numbers and stops with an error if a new netlist would fill the
+fixed core more than one point away from 54%.
 
 .. list-table::
    :header-rows: 1
@@ -388,7 +389,8 @@ masters kept. The carry halves of the products start at bit 3, because their low
 Pins follow the data flow: ``rx_*`` in the middle of the west edge, ``ref_echo_*`` beside the echo history macro
 and ``ref_adj_*`` beside the adjacent one, ``out_*`` in the middle of the east edge, the register port on the
 north edge with ``cfg_clk`` and ``cfg_rst_n`` at its west end, ``clk`` and ``rst_n`` at the southwest corner and the
-scan ports on the south edge.
+scan ports on the south edge. Each chain's ``scan_in`` and ``scan_out`` stand under its first and last flops, and the
+chains run from west to east (the ``cfg_clk`` chain, whose flops lie in the north strip, aside).
 
 Clocking and timing budget
 --------------------------
