@@ -105,7 +105,29 @@ with the memories' clock pins on the register tree.
      - First sign-off
 
 The insertion delay above is the latest arrival at a register or memory clock pin, counted from the clock source
-with the assumed ``BUFx4_ASAP7_75t_L`` driver and with the 5% derate. No figure was taken at TT.
+with the assumed ``BUFx4_ASAP7_75t_L`` driver and with the 5% derate. Sign-off gave the mean arrival at the
+registers at every corner, with the same driver and derate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mean arrival at SS (ps)
+     - Mean arrival at TT (ps)
+     - Mean arrival at FF (ps)
+     - Run
+   * - ``clk``
+     - 245.3
+     - 182.4
+     - 147.6
+     - First sign-off
+   * - ``cfg_clk``
+     - 104.8
+     - 77.8
+     - 62.7
+     - First sign-off
+
+The skew at TT was not measured, and the skew over all sinks of ``clk`` at sign-off was 31 ps at SS.
 
 The Liberty models give the clock latency inside the block as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs on ``clk`` and ``cfg_clk``. These are the earliest and the latest nominal arrival
@@ -138,7 +160,7 @@ delay of the pin when you balance your clock tree.
 
 All figures in this table come from run Liberty model check. The budget reference is the clock arrival at the
 register nearest the mean arrival, which the port budgets of ``guastalla_ec_func.sdc`` count from. It includes
-the assumed driver and the 5% derate, so it is later than the model's figures.
+the assumed driver and the 5% derate, which the model's figures leave out.
 
 The port budgets below count from that reference, not from the pin. You meet the pin correctly when your
 converter registers, which launch ``rx_*`` and ``ref_*`` and capture ``out_*``, are clocked at about the same
