@@ -57,8 +57,9 @@ edges, and the register port, the clocks, the resets and the scan ports are on M
 
 .. include:: integration_pins.rst
 
-The pin table is generated from the abstract by ``scripts/pin_table.py``. The scan ports are being moved under
-their chains, so you must take the positions from the table that the release abstract gives, not from this one.
+The pin table is generated from the committed abstract by ``scripts/pin_table.py``, and ``make views-commit``
+writes it again whenever it refreshes the views. Each chain's ``scan_in`` and ``scan_out`` stand on the south edge
+under its first and last flops, so their positions follow the chains of the database that the views come from.
 
 Supplies
 --------
