@@ -1,6 +1,6 @@
 # Sign-off of the final block
 
-.PHONY: signoff
+.PHONY: signoff worst-paths
 
 SIGNOFF_OUT := build/signoff/make
 CHECKS_OUT := build/signoff/make_checks
@@ -32,5 +32,20 @@ signoff: $(BUILD)/12_final.gds $(BUILD)/12_final.def $(BUILD)/12_final.v $(VIEWS
 	$(call signoff_check,floorplan,scripts/check_floorplan.sh $(BUILD)/12_final.odb placed chains) \
 	$(call signoff_check,clock_tree,$(PYTHON) scripts/check_clock.py $(BUILD)/12_final.odb $(CHECKS_OUT)/clock \
 	  --spef $(VIEWS)/$(BLOCK)_TT.spef --threads $(NUM_THREADS)) \
+	$(call signoff_check,liberty_models,$(PYTHON) scripts/check_model.py $(VIEWS) $(BUILD)/12_final.odb \
+	  $(CHECKS_OUT)/model_check --threads $(NUM_THREADS)) \
 	if [ -n "$$missed" ]; then echo "signoff: missed$$missed"; exit 1; fi; \
 	echo "signoff: every check passed"
+
+# Worst setup endpoints at SS and hold endpoints at FF by class, timed on sign-off's parasitics
+WORST_OUT := $(BUILD)/worst_paths
+worst-paths:
+	@mkdir -p $(WORST_OUT)
+	WORST_DESIGN=$(SIGNOFF_OUT)/layout/final.odb WORST_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef WORST_CORNER=SS \
+	  WORST_MODE=func WORST_SIDE=max WORST_OUT=$(WORST_OUT)/setup_SS_func.txt \
+	  $(OPENROAD) -no_init -exit scripts/worst_paths.tcl
+	for mode in func shift; do \
+	  WORST_DESIGN=$(SIGNOFF_OUT)/layout/final.odb WORST_SPEF=$(SIGNOFF_OUT)/parasitics/FF.spef WORST_CORNER=FF \
+	    WORST_MODE=$$mode WORST_SIDE=min WORST_OUT=$(WORST_OUT)/hold_FF_$$mode.txt \
+	    $(OPENROAD) -no_init -exit scripts/worst_paths.tcl || exit 1; \
+	done
