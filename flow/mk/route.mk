@@ -30,14 +30,16 @@ $(BUILD)/10_route.spef: $(BUILD)/10_route.odb flow/stages/extract.tcl
 	  | tee $(BUILD)/logs/10_extract.log
 
 # ECO on the routed database. ECO_SPEF may name other parasitics of the same layout,
-# for example ECO_SPEF="build/signoff/guastalla_ec/parasitics/{corner}.spef".
+# for example ECO_SPEF="build/signoff/guastalla_ec/parasitics/{corner}.spef", and ECO_SDC
+# other constraints, for example a shorter clock period to rehearse a repair.
 ECO_SPEF ?=
-export ECO_SPEF
+ECO_SDC ?= $(SDC)
+export ECO_SPEF ECO_SDC
 ECO_PARASITICS := $(if $(ECO_SPEF),$(subst {corner},ss,$(ECO_SPEF)) $(subst {corner},ff,$(ECO_SPEF)),$(BUILD)/10_route.spef)
 
 $(BUILD)/eco.md5: $(BUILD)/10_route.odb $(ECO_PARASITICS) FORCE
 	$(call stamp,eco,$(BUILD)/10_route.odb $(ECO_PARASITICS) flow/stages/eco.tcl flow/$(BLOCK)/eco.tcl \
-	  flow/lib/slice.tcl $(LIBRARY) $(SDC),$(ECO_SPEF))
+	  flow/lib/slice.tcl $(LIBRARY) $(ECO_SDC),$(ECO_SPEF))
 
 $(BUILD)/11_eco.odb: $(BUILD)/eco.md5
 	$(OPENROAD) -no_init -exit flow/stages/eco.tcl 2>&1 | tee $(BUILD)/logs/11_eco.log

@@ -5,6 +5,8 @@ source $::env(FLOW_DIR)/lib/slice.tcl
 source $::env(FLOW_BLOCK_DIR)/eco.tcl
 flow_load 10_route
 set ::clock_tree_built 1
+set block_sdc $eco_sdc
+puts "ECO: constraints $block_sdc"
 flow_read_sdc
 set_routing_layers -signal M2-M7 -clock M4-M7
 
@@ -58,9 +60,24 @@ proc eco_failures {} {
   return $failures
 }
 
-proc eco_route {} {
-  detailed_route -output_drc $::flow_out/11_eco_drc.rpt \
-    -droute_end_iter $::eco_route_iterations -verbose 1
+proc eco_timing {} {
+  return "setup [format %.1f [worst_slack -max]] ps (TNS [format %.1f [total_negative_slack -max]]),\
+    hold [format %.1f [worst_slack -min]] ps (TNS [format %.1f [total_negative_slack -min]])"
+}
+
+# Destroy the wires of every net on the given instances
+proc eco_clear_inst_nets {insts} {
+  set cleared 0
+  foreach inst $insts {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+      }
+    }
+  }
+  return $cleared
 }
 
 # Read what the route stage left
@@ -72,8 +89,7 @@ if {![regexp {router_violations (\d+)} $summary -> router_violations]} {
 set failures [eco_failures]
 set repair [expr {[llength $failures] > 0}]
 set reroute [expr {$repair || $router_violations > 0}]
-puts "ECO: setup [format %.1f [worst_slack -max]] ps, hold [format %.1f [worst_slack -min]] ps,\
-  $router_violations router violations"
+puts "ECO: [eco_timing], $router_violations router violations"
 
 # Report the routed timing that the ECO starts from
 set report $flow_out/11_timing.rpt
@@ -96,24 +112,47 @@ if {$repair} {
   lassign [eco_snapshot] cells_before nets_before
 
   # Estimate the nets that repair changes from placement, and read the extracted
-  # parasitics again over all the others. Estimates from global routes in a routed
-  # database miss pins, and the resizer then stops (RSZ-0074).
+  # parasitics again over all the others
   estimate_parasitics -placement
   eco_read_parasitics
 
+  # Keep repair_timing on those estimates. On a routed database it switches to the global
+  # router's routes, which a new session has only as read back from the guides. Those miss
+  # pins, so the resizer stops on them (RSZ-0074), or crashes in the router without them.
+  rename design_is_routed eco_design_is_routed
+  proc design_is_routed {args} {
+    return 0
+  }
+
+  # Let the global router follow every change from here on
+  set_global_routing_layer_adjustment M2 0.6
+  set_global_routing_layer_adjustment M3 0.45
+  set_global_routing_layer_adjustment M4 0.25
+  set_global_routing_layer_adjustment M5-M7 0.15
+  global_route -start_incremental
+
+  # Repair with margins over the extracted timing
   repair_design
   slice_keep_masters
-  repair_timing -setup -setup_margin $eco_setup_margin
+  repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 100
   slice_keep_masters
-  repair_timing -hold -hold_margin $eco_hold_margin
+  repair_timing -hold -hold_margin $eco_hold_margin -setup_margin $eco_setup_margin
   slice_keep_masters
+  rename design_is_routed {}
+  rename eco_design_is_routed design_is_routed
+  puts "ECO: after repair, [eco_timing]"
+  set failures [eco_failures]
+  if {[llength $failures] > 0} {
+    flow_fail "repair leaves [join $failures {, }]"
+  }
 
-  # Lock the cells that kept their master, so only new and resized cells move
+  # Legalize only new and resized cells. Every cell that kept its master and place
+  # is locked, so its wiring stays valid.
   set locked {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $cells_before $name] &&
-        [lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+        [dict get $cells_before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -127,9 +166,23 @@ if {$repair} {
   # Clear the wires of nets whose pins changed or moved
   lassign [eco_snapshot] cells_after nets_after
   set moved {}
+  set added 0
+  set resized 0
   dict for {name state} $cells_after {
-    if {![dict exists $cells_before $name] || [dict get $cells_before $name] ne $state} {
+    if {![dict exists $cells_before $name]} {
       dict set moved $name 1
+      incr added
+    } elseif {[dict get $cells_before $name] ne $state} {
+      dict set moved $name 1
+      if {[lindex [dict get $cells_before $name] 0] ne [lindex $state 0]} {
+        incr resized
+      }
+    }
+  }
+  set removed 0
+  dict for {name state} $cells_before {
+    if {![dict exists $cells_after $name]} {
+      incr removed
     }
   }
   set cleared 0
@@ -150,44 +203,56 @@ if {$repair} {
       incr cleared
     }
   }
-  puts "ECO: [dict size $moved] cells new, resized or moved, $cleared nets cleared"
+  puts "ECO: $added cells added, $resized resized, $removed removed,\
+    [expr {[dict size $moved] - $added - $resized}] moved, $cleared nets cleared"
 
-  # Give the cleared and new nets guides, with the global route stage's adjustments
-  set_global_routing_layer_adjustment M2 0.6
-  set_global_routing_layer_adjustment M3 0.45
-  set_global_routing_layer_adjustment M4 0.25
-  set_global_routing_layer_adjustment M5-M7 0.15
-  global_route -congestion_iterations 100 -congestion_report_file $flow_out/11_congestion.rpt
+  # Give the changed nets new guides
+  global_route -end_incremental -congestion_report_file $flow_out/11_congestion.rpt
+
+  set handle [open $report a]
+  puts $handle "\nAfter repair, before the ECO route: [eco_timing]"
+  puts $handle "$added cells added, $resized resized, $removed removed, $cleared nets cleared"
+  close $handle
 }
 
-# Route the cleared nets and the last router violations. An access point error (DRT-1231)
-# can stop the router on nets that were not touched, so their wires are cleared and it runs again.
-if {$reroute && [catch eco_route message]} {
-  puts "ECO: detailed route stopped: $message"
-  set pins [regexp -all -inline {No access point for (\S+)/(\S+)} $message]
-  if {[llength $pins] == 0} {
-    flow_fail "detailed route stopped without naming a pin"
+# Route the cleared nets and the last router violations. The router can stop on a pin
+# without access (DRT-1231), also on nets that were not touched. The wires of every net
+# on that pin's instance are then destroyed and the route runs again.
+set attempts 0
+while {$reroute} {
+  set route [list detailed_route -output_drc $flow_out/11_eco_drc.rpt -droute_end_iter $eco_route_iterations -verbose 1]
+  if {![catch {tee -variable route_log $route} message]} {
+    break
   }
-  foreach {match inst_name pin_name} $pins {
-    set inst [$block findInst $inst_name]
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+  if {[llength $pins] == 0 || [incr attempts] > $eco_route_attempts} {
+    flow_fail "detailed route stopped: $message"
+  }
+  set insts {}
+  foreach {match pin} $pins {
+    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    if {$inst eq "NULL"} {
+      flow_fail "detailed route stopped on $pin, which names no instance"
     }
+    lappend insts $inst
   }
-  eco_route
+  puts "ECO: detailed route stopped without access to [lmap {match pin} $pins {set pin}],\
+    [eco_clear_inst_nets $insts] nets cleared"
 }
 if {$reroute} {
   set router_violations [drt::detailed_route_num_drvs]
   puts "ECO: $router_violations router violations after the ECO route"
+  set antenna_nets [check_antennas -report_file $flow_out/11_antennas.rpt]
+  if {$antenna_nets > 0} {
+    flow_fail "$antenna_nets nets break the antenna rules after the ECO route"
+  }
 }
 
 if {![slice_check]} {
   flow_fail "slice columns moved"
 }
 flow_write 11_eco
+write_def $flow_out/11_eco.def
 
 set handle [open $flow_out/11_eco.summary w]
 puts $handle "router_violations $router_violations"
