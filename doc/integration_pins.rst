@@ -114,26 +114,26 @@
      - M5
      - 1
      - 1.000
+   * - ``scan_in[7:0]``
+     - south
+     - M5
+     - 8
+     - 1.788 to 116.940
    * - ``rst_n``
      - south
      - M5
      - 1
      - 2.000
-   * - ``scan_in[7:0]``
+   * - ``scan_out[7:0]``
      - south
      - M5
      - 8
-     - 4.044 to 4.716
+     - 30.588 to 158.172
    * - ``scan_en``
      - south
      - M5
      - 1
      - 79.788
-   * - ``scan_out[7:0]``
-     - south
-     - M5
-     - 8
-     - 79.884 to 80.556
    * - ``scan_mode``
      - south
      - M5

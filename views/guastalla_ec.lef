@@ -1423,7 +1423,7 @@ MACRO guastalla_ec
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  4.032 0 4.056 0.084 ;
+        RECT  1.872 0 1.896 0.084 ;
     END
   END scan_in[0]
   PIN scan_in[1]
@@ -1431,7 +1431,7 @@ MACRO guastalla_ec
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  4.128 0 4.152 0.084 ;
+        RECT  32.832 0 32.856 0.084 ;
     END
   END scan_in[1]
   PIN scan_in[2]
@@ -1439,7 +1439,7 @@ MACRO guastalla_ec
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  4.224 0 4.248 0.084 ;
+        RECT  54.432 0 54.456 0.084 ;
     END
   END scan_in[2]
   PIN scan_in[3]
@@ -1447,7 +1447,7 @@ MACRO guastalla_ec
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  4.32 0 4.344 0.084 ;
+        RECT  62.88 0 62.904 0.084 ;
     END
   END scan_in[3]
   PIN scan_in[4]
@@ -1455,7 +1455,7 @@ MACRO guastalla_ec
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  4.416 0 4.44 0.084 ;
+        RECT  77.568 0 77.592 0.084 ;
     END
   END scan_in[4]
   PIN scan_in[5]
@@ -1463,7 +1463,7 @@ MACRO guastalla_ec
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  4.512 0 4.536 0.084 ;
+        RECT  92.544 0 92.568 0.084 ;
     END
   END scan_in[5]
   PIN scan_in[6]
@@ -1471,7 +1471,7 @@ MACRO guastalla_ec
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  4.608 0 4.632 0.084 ;
+        RECT  116.928 0 116.952 0.084 ;
     END
   END scan_in[6]
   PIN scan_in[7]
@@ -1479,7 +1479,7 @@ MACRO guastalla_ec
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  4.704 0 4.728 0.084 ;
+        RECT  1.776 0 1.8 0.084 ;
     END
   END scan_in[7]
   PIN scan_mode
@@ -1495,7 +1495,7 @@ MACRO guastalla_ec
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  80.544 0 80.568 0.084 ;
+        RECT  30.576 0 30.6 0.084 ;
     END
   END scan_out[0]
   PIN scan_out[1]
@@ -1503,7 +1503,7 @@ MACRO guastalla_ec
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  80.448 0 80.472 0.084 ;
+        RECT  53.04 0 53.064 0.084 ;
     END
   END scan_out[1]
   PIN scan_out[2]
@@ -1511,7 +1511,7 @@ MACRO guastalla_ec
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  80.352 0 80.376 0.084 ;
+        RECT  61.488 0 61.512 0.084 ;
     END
   END scan_out[2]
   PIN scan_out[3]
@@ -1519,7 +1519,7 @@ MACRO guastalla_ec
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  80.256 0 80.28 0.084 ;
+        RECT  75.504 0 75.528 0.084 ;
     END
   END scan_out[3]
   PIN scan_out[4]
@@ -1527,7 +1527,7 @@ MACRO guastalla_ec
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  80.16 0 80.184 0.084 ;
+        RECT  92.448 0 92.472 0.084 ;
     END
   END scan_out[4]
   PIN scan_out[5]
@@ -1535,7 +1535,7 @@ MACRO guastalla_ec
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  80.064 0 80.088 0.084 ;
+        RECT  115.968 0 115.992 0.084 ;
     END
   END scan_out[5]
   PIN scan_out[6]
@@ -1543,7 +1543,7 @@ MACRO guastalla_ec
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  79.968 0 79.992 0.084 ;
+        RECT  158.16 0 158.184 0.084 ;
     END
   END scan_out[6]
   PIN scan_out[7]
@@ -1551,7 +1551,7 @@ MACRO guastalla_ec
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  79.872 0 79.896 0.084 ;
+        RECT  84.816 0 84.84 0.084 ;
     END
   END scan_out[7]
   PIN VSS
