@@ -84,6 +84,40 @@ puts "Clock: $west_registers registers west of [expr {double($west_edge) / $dbu}
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_enable
 
+# Give each register far from its leaf buffer a copy of that buffer beside it, on the
+# same parent net. A few registers stand apart from the rest of their gated clock's
+# leaf (three of lane 2 about 80 um away), and their clock pins missed the 60 ps slew
+# limit at TT by 3 ps while the tree builder counted them in the leaf's cluster.
+set far_limit [expr {30 * $dbu}]
+set split 0
+foreach leaf [$block getInsts] {
+  if {![string match clkbuf_leaf* [$leaf getName]]} {
+    continue
+  }
+  lassign [$leaf getLocation] leaf_x leaf_y
+  foreach iterm [[[$leaf findITerm Y] getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set register [$iterm getInst]
+    lassign [$register getLocation] x y
+    if {abs($x - $leaf_x) + abs($y - $leaf_y) <= $far_limit} {
+      continue
+    }
+    set buffer [odb::dbInst_create $block [$leaf getMaster] clkbuf_split_$split]
+    set net [odb::dbNet_create $block clknet_split_$split]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    $iterm disconnect
+    $iterm connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr split
+  }
+}
+puts "Clock: $split registers more than [expr {$far_limit / $dbu}] um from their leaf buffer given one of their own"
+
 # Buffers of a tree below a net, down to the clock gates and registers
 proc clock_tree_buffers {net} {
   set found {}

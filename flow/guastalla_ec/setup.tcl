@@ -30,5 +30,7 @@ set block_place_density 0.65
 set block_place_padding 1
 set block_setup_margin 12
 set block_hold_margin 10
+# Hold margin over the global-route estimate. A 10 ps margin there left 2.6 ps after extraction.
+set block_route_hold_margin 15
 set block_slew_margin 20
 set block_cap_margin 20

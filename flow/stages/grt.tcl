@@ -32,7 +32,7 @@ global_route -end_incremental -congestion_report_file $congestion
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $block_setup_margin -repair_tns 100
 slice_keep_masters
-repair_timing -hold -hold_margin $block_hold_margin
+repair_timing -hold -hold_margin $block_route_hold_margin
 slice_keep_masters
 global_route -start_incremental
 detailed_placement
