@@ -3,9 +3,10 @@ Liberty model check
 
 The Liberty models of the block were timed in OpenSTA at SS, TT and FF with the specification's port budgets, the
 ``BUFx4_ASAP7_75t_L`` driver and the 4 fF load, and their port slacks were compared with those of the extracted
-block timed at the same corner with the same constraints. The database is the final database of
-:doc:`first_signoff`. ``make views`` and ``make model-check NUM_THREADS=4`` were run on commit 36a372e in a
-scratch worktree whose build folder held only that database.
+block timed at the same corner with the same constraints. The figures below come from the build of run record
+Release candidate (commit a8279e6 through routing, f53cd05 after it). ``make signoff`` ran the check among its own
+checks on the final database of that build and on the models it wrote, which are the models now committed under
+``views/``.
 
 ``scripts/check_model.py`` runs two sessions a corner. The first times the block from its netlist, the corner's
 SPEF and ``guastalla_ec_func.sdc``, and writes every port's worst setup and hold slack and the clock arrival at
@@ -15,10 +16,305 @@ corner. The check fails on a port whose slack differs by more than 6 ps, on a po
 model pin that the block lacks, and on any session that does not finish. ``scan_en`` and ``scan_mode`` are held
 constant and carry no timing, so they are only required as pins.
 
+Result
+------
+
+The check failed at SS. Every port slack of the models lies within 5.5 ps of the block's at TT and within 4.4 ps
+at FF, but at SS the hold slack of 26 outputs on ``clk`` reads up to 6.4 ps more through the models than in the
+block, against the tolerance of 6 ps::
+
+   check_model: SS 376 port checks compared, 26 misses, worst difference +6.42 ps at out_i[5] hold
+   check_model: TT 376 port checks compared, 0 misses, worst difference +5.45 ps at out_i[5] hold
+   check_model: FF 376 port checks compared, 0 misses, worst difference +4.42 ps at out_i[5] hold
+   check_model: 26 misses, report in build/signoff/make_checks/model_check/model.rpt
+   RESULT FAIL
+
+The misses are the 25 ports of ``out_*`` and ``scan_out[6]``, each by 0.2 to 0.4 ps::
+
+   FAIL  SS  out_i[5] hold: block 115.1 ps, model 121.6 ps, difference +6.4 ps (tolerance 6.0)
+   FAIL  SS  out_valid hold: block 104.7 ps, model 111.1 ps, difference +6.4 ps (tolerance 6.0)
+   FAIL  SS  scan_out[6] hold: block 102.5 ps, model 108.9 ps, difference +6.4 ps (tolerance 6.0)
+
+The differences have the signs of the clock offset found on the earlier models (below), with the clock reaching
+the block's registers later through the model than in the block. Inputs on ``clk`` read more setup and less hold
+slack through the models, and outputs on ``clk`` less setup and more hold slack. The offset is larger than on the
+models of :doc:`first_signoff` (up to 6.4 ps of output hold at SS against 5.6 ps), and its cause in this build was
+not traced.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Difference, model less block (ps)
+     - SS
+     - TT
+     - FF
+   * - Inputs on ``clk``, setup
+     - +5.0 to +5.3
+     - +4.4 to +4.6
+     - +3.6 to +3.7
+   * - Inputs on ``clk``, hold
+     - -4.1 to -3.8
+     - -4.0 to -3.7
+     - -3.5 to -3.2
+   * - Outputs on ``clk``, setup
+     - -5.5 to -3.9
+     - -5.2 to -3.8
+     - -4.4 to -3.2
+   * - Outputs on ``clk``, hold
+     - +4.9 to +6.4
+     - +4.3 to +5.5
+     - +3.3 to +4.4
+   * - Ports on ``cfg_clk``, setup and hold
+     - -1.0 to +1.8
+     - -1.0 to +1.5
+     - -0.8 to +1.0
+   * - ``rst_n`` and ``cfg_rst_n``, setup
+     - +0.1
+     - +0.1
+     - +0.1
+
+The rows give the range over the ports of each kind. The ports on ``cfg_clk`` are the register port and chain 7.
+A positive difference means that the model reads more slack than the block. The clock reached the budget
+reference pins at these times in the block session:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reference pin
+     - SS, late and early (ps)
+     - TT, late and early (ps)
+     - FF, late and early (ps)
+   * - ``gen_lane[2].u_lane.half_term_re_q[12]$_DFF_P_/CLK`` (``clk``)
+     - 281.0, 240.6
+     - 208.8, 179.3
+     - 168.6, 145.5
+   * - ``u_reg_port_cfg.port_address_q[2]$_DFF_P_/CLK`` (``cfg_clk``)
+     - 113.7, 97.3
+     - 84.5, 72.5
+     - 68.0, 58.6
+
+Port slacks
+-----------
+
+Each row gives the worst slack over its ports, and the largest difference of any of its ports. The raw resets have
+their hold cut.
+
+.. list-table:: SS
+   :header-rows: 1
+
+   * - Ports
+     - Setup, block (ps)
+     - Setup, model (ps)
+     - Hold, block (ps)
+     - Hold, model (ps)
+     - Largest difference (ps)
+   * - ``rx_*``
+     - +322.6
+     - +327.9
+     - +38.6
+     - +34.5
+     - +5.29
+   * - ``ref_echo_*``
+     - +234.3
+     - +239.5
+     - +34.6
+     - +30.6
+     - +5.31
+   * - ``ref_adj_*``
+     - +236.6
+     - +241.9
+     - +38.8
+     - +34.8
+     - +5.28
+   * - ``out_*``
+     - +308.6
+     - +303.1
+     - +104.7
+     - +111.1
+     - +6.42
+   * - ``reg_*`` inputs
+     - +11270.3
+     - +11272.1
+     - +33.7
+     - +32.8
+     - +1.80
+   * - ``reg_ack``, ``reg_rdata``
+     - +11267.6
+     - +11266.7
+     - +88.8
+     - +90.2
+     - +1.63
+   * - ``scan_in``
+     - +318.4
+     - +323.7
+     - +21.3
+     - +20.5
+     - +5.30
+   * - ``scan_out``
+     - +343.2
+     - +339.2
+     - +79.1
+     - +84.2
+     - +6.40
+   * - ``rst_n``
+     - +829.4
+     - +829.5
+     - not timed
+     - not timed
+     - +0.08
+   * - ``cfg_rst_n``
+     - +829.0
+     - +829.0
+     - not timed
+     - not timed
+     - +0.06
+
+.. list-table:: TT
+   :header-rows: 1
+
+   * - Ports
+     - Setup, block (ps)
+     - Setup, model (ps)
+     - Hold, block (ps)
+     - Hold, model (ps)
+     - Largest difference (ps)
+   * - ``rx_*``
+     - +377.9
+     - +382.5
+     - +19.3
+     - +15.3
+     - +4.61
+   * - ``ref_echo_*``
+     - +289.1
+     - +293.7
+     - +18.9
+     - +14.9
+     - +4.62
+   * - ``ref_adj_*``
+     - +293.2
+     - +297.8
+     - +20.3
+     - +16.3
+     - +4.60
+   * - ``out_*``
+     - +356.2
+     - +351.0
+     - +70.7
+     - +76.1
+     - +5.45
+   * - ``reg_*`` inputs
+     - +11309.3
+     - +11310.8
+     - +17.2
+     - +16.2
+     - +1.51
+   * - ``reg_ack``, ``reg_rdata``
+     - +11310.1
+     - +11309.1
+     - +58.5
+     - +59.8
+     - +1.36
+   * - ``scan_in``
+     - +376.3
+     - +380.9
+     - +15.4
+     - +11.4
+     - +4.62
+   * - ``scan_out``
+     - +391.4
+     - +387.6
+     - +51.2
+     - +55.7
+     - +5.43
+   * - ``rst_n``
+     - +847.4
+     - +847.5
+     - not timed
+     - not timed
+     - +0.09
+   * - ``cfg_rst_n``
+     - +847.4
+     - +847.4
+     - not timed
+     - not timed
+     - +0.07
+
+.. list-table:: FF
+   :header-rows: 1
+
+   * - Ports
+     - Setup, block (ps)
+     - Setup, model (ps)
+     - Hold, block (ps)
+     - Hold, model (ps)
+     - Largest difference (ps)
+   * - ``rx_*``
+     - +408.0
+     - +411.7
+     - +7.5
+     - +4.0
+     - +3.71
+   * - ``ref_echo_*``
+     - +318.8
+     - +322.5
+     - +8.8
+     - +5.4
+     - +3.72
+   * - ``ref_adj_*``
+     - +322.7
+     - +326.4
+     - +8.5
+     - +5.1
+     - +3.71
+   * - ``out_*``
+     - +383.3
+     - +378.9
+     - +50.5
+     - +54.9
+     - +4.42
+   * - ``reg_*`` inputs
+     - +11329.9
+     - +11330.9
+     - +8.6
+     - +7.9
+     - +1.04
+   * - ``reg_ack``, ``reg_rdata``
+     - +11333.3
+     - +11332.6
+     - +40.7
+     - +41.5
+     - +0.86
+   * - ``scan_in``
+     - +408.0
+     - +411.7
+     - +8.8
+     - +5.3
+     - +3.71
+   * - ``scan_out``
+     - +419.0
+     - +415.8
+     - +34.8
+     - +38.4
+     - +4.40
+   * - ``rst_n``
+     - +856.6
+     - +856.7
+     - not timed
+     - not timed
+     - +0.09
+   * - ``cfg_rst_n``
+     - +856.7
+     - +856.8
+     - not timed
+     - not timed
+     - +0.07
+
 Models as OpenSTA writes them
 -----------------------------
 
-The models of :doc:`first_signoff`, checked the same way with each late model standing in for its early one,
+The check was first run on the final database of :doc:`first_signoff`, with ``make views`` and ``make model-check
+NUM_THREADS=4`` on commit 36a372e in a scratch worktree whose build folder held only that database. The models
+of that build, checked the same way with each late model standing in for its early one,
 missed the block by up to 212 ps::
 
    check_model: SS 376 port checks compared, 372 misses, worst difference +211.78 ps at rst_n setup
@@ -81,242 +377,16 @@ input now gets the slew of its driver instead, which the first models lacked.
      - +52.7
      - +0.1
 
-The rows give the range over the ports of each kind. The ports on ``cfg_clk`` are the register port and chain 7.
-A positive difference means that the model reads more slack than the block.
-
-Port slacks
------------
-
-Each row gives the worst slack over its ports. The raw resets have their hold cut.
-
-.. list-table:: SS
-   :header-rows: 1
-
-   * - Ports
-     - Setup, block (ps)
-     - Setup, model (ps)
-     - Hold, block (ps)
-     - Hold, model (ps)
-     - Largest difference (ps)
-   * - ``rx_*``
-     - +337.6
-     - +342.3
-     - +43.0
-     - +39.4
-     - +4.82
-   * - ``ref_echo_*``
-     - +237.1
-     - +241.9
-     - +35.4
-     - +31.9
-     - +4.84
-   * - ``ref_adj_*``
-     - +232.1
-     - +236.9
-     - +40.1
-     - +36.6
-     - +4.80
-   * - ``out_*``
-     - +303.8
-     - +299.3
-     - +93.4
-     - +98.8
-     - +5.56
-   * - ``reg_*`` inputs
-     - +11263.2
-     - +11265.0
-     - +40.4
-     - +40.0
-     - +1.87
-   * - ``reg_ack``, ``reg_rdata``
-     - +11258.7
-     - +11258.1
-     - +88.8
-     - +90.7
-     - +2.07
-   * - ``scan_in``
-     - +317.3
-     - +322.6
-     - +32.8
-     - +32.4
-     - +5.69
-   * - ``scan_out``
-     - +290.8
-     - +286.3
-     - +109.1
-     - +113.7
-     - +5.47
-   * - ``rst_n``
-     - +828.0
-     - +828.0
-     - not timed
-     - not timed
-     - +0.08
-   * - ``cfg_rst_n``
-     - +825.7
-     - +825.8
-     - not timed
-     - not timed
-     - +0.09
-
-.. list-table:: TT
-   :header-rows: 1
-
-   * - Ports
-     - Setup, block (ps)
-     - Setup, model (ps)
-     - Hold, block (ps)
-     - Hold, model (ps)
-     - Largest difference (ps)
-   * - ``rx_*``
-     - +388.6
-     - +392.8
-     - +24.2
-     - +20.5
-     - +4.36
-   * - ``ref_echo_*``
-     - +291.2
-     - +295.5
-     - +20.9
-     - +17.1
-     - +4.37
-   * - ``ref_adj_*``
-     - +288.0
-     - +292.4
-     - +23.2
-     - +19.5
-     - +4.35
-   * - ``out_*``
-     - +352.0
-     - +347.5
-     - +64.3
-     - +68.9
-     - +4.67
-   * - ``reg_*`` inputs
-     - +11304.7
-     - +11306.2
-     - +24.0
-     - +23.5
-     - +1.57
-   * - ``reg_ack``, ``reg_rdata``
-     - +11301.9
-     - +11301.2
-     - +59.9
-     - +61.4
-     - +1.75
-   * - ``scan_in``
-     - +373.8
-     - +378.2
-     - +25.1
-     - +21.3
-     - +4.80
-   * - ``scan_out``
-     - +354.9
-     - +350.5
-     - +71.5
-     - +75.6
-     - +4.59
-   * - ``rst_n``
-     - +846.3
-     - +846.4
-     - not timed
-     - not timed
-     - +0.08
-   * - ``cfg_rst_n``
-     - +845.3
-     - +845.4
-     - not timed
-     - not timed
-     - +0.09
-
-.. list-table:: FF
-   :header-rows: 1
-
-   * - Ports
-     - Setup, block (ps)
-     - Setup, model (ps)
-     - Hold, block (ps)
-     - Hold, model (ps)
-     - Largest difference (ps)
-   * - ``rx_*``
-     - +416.1
-     - +419.6
-     - +12.0
-     - +8.8
-     - +3.42
-   * - ``ref_echo_*``
-     - +319.1
-     - +322.5
-     - +11.5
-     - +8.4
-     - +3.43
-   * - ``ref_adj_*``
-     - +317.8
-     - +321.2
-     - +12.1
-     - +9.0
-     - +3.41
-   * - ``out_*``
-     - +379.6
-     - +375.8
-     - +46.6
-     - +50.3
-     - -3.83
-   * - ``reg_*`` inputs
-     - +11327.4
-     - +11328.4
-     - +13.9
-     - +13.6
-     - +1.10
-   * - ``reg_ack``, ``reg_rdata``
-     - +11327.0
-     - +11326.6
-     - +42.4
-     - +43.4
-     - +1.19
-   * - ``scan_in``
-     - +405.0
-     - +408.5
-     - +16.0
-     - +12.8
-     - +3.91
-   * - ``scan_out``
-     - +389.7
-     - +386.0
-     - +49.6
-     - +52.8
-     - -3.75
-   * - ``rst_n``
-     - +855.9
-     - +856.0
-     - not timed
-     - not timed
-     - +0.09
-   * - ``cfg_rst_n``
-     - +855.4
-     - +855.5
-     - not timed
-     - not timed
-     - +0.10
-
-::
-
-   check_model: SS 376 port checks compared, 0 misses, worst difference +5.69 ps at scan_in[3] setup
-   check_model: TT 376 port checks compared, 0 misses, worst difference +4.80 ps at scan_in[3] setup
-   check_model: FF 376 port checks compared, 0 misses, worst difference +3.91 ps at scan_in[3] setup
-   RESULT PASS
-
-The worst difference is 5.7 ps at SS, 4.8 ps at TT and 3.9 ps at FF, within the tolerance of 6 ps. What is left
-is one offset of the clock. Through the model, the clock reaches the block's registers about 4.5 ps later than
-in the block at SS. The ``BUFx4`` on the clock port takes 7.7 ps less into the model's lumped pin capacitance
-than into the block's extracted net, and the ideal ramp of the same slew that stands in for it in the model
-session makes the internal latency 12 ps longer. The inputs on ``clk`` therefore read up to 5.7 ps more setup
-slack and the outputs up to 5.6 ps more hold slack than the block at SS (3.9 and 3.8 ps at FF).
+The rows give the range over the ports of each kind, on the database of :doc:`first_signoff`. The ports on
+``cfg_clk`` are the register port and chain 7. A positive difference means that the model reads more slack than the
+block.
 
 Negative test
 -------------
 
-``tests/check_model/test_check_model.sh`` damages copies of the SS models and runs the check on each::
+``tests/check_model/test_check_model.sh`` damages copies of the SS models and runs the check on each. The arc model
+has the rise setup value of ``rx_i[0]`` raised by 20 ps, and the pin model has ``out_valid`` removed, in both
+libraries. On the models of :doc:`first_signoff` every case came out as expected::
 
    ok    good model passes
    ok    arc model fails with status 1
@@ -327,14 +397,23 @@ Negative test
          check_model: no file build/checks/model_test/missing/guastalla_ec_SS.lib
    4 passed, 0 failed
 
-The arc model has the rise setup value of ``rx_i[0]`` raised by 20 ps, and the pin model has ``out_valid``
-removed, in both libraries.
+Run again on the views and the final database of the release candidate, the three damaged cases still fail, and
+the good case is a miss, because the undamaged models of this build miss at SS as above::
+
+   miss  good model: expected pass, status 1
+         FAIL  SS  out_i[0] hold: block 120.8 ps, model 127.2 ps, difference +6.4 ps (tolerance 6.0)
+   ok    arc model fails with status 1
+         FAIL  SS  rx_i[0] setup: block 322.6 ps, model 310.2 ps, difference -12.4 ps (tolerance 6.0)
+   ok    pin model fails with status 1
+         FAIL  SS  out_valid: pin missing from the model
+   ok    missing model fails with status 1
+   3 passed, 1 failed
 
 Reproducibility
 ---------------
 
-``make views`` was run three times from the same database, the last time on commit 36a372e, and each run wrote
-every view afresh. The LEF, the six Liberty files and the two SDC files came out equal
+``make views`` was run three times from the final database of :doc:`first_signoff`, the last time on commit
+36a372e, and each run wrote every view afresh. The LEF, the six Liberty files and the two SDC files came out equal
 byte for byte, and ``signoff run --only rebuilt`` passed on the committed copies (9 of 9 items).
 
 Not checked
@@ -344,4 +423,5 @@ The models describe the functional mode only, and no model was written for ``shi
 one TT extraction, because the platform's extraction rules hold a single model. The check times the block with
 the view SDC, whose reference pins were chosen with all three corners loaded, where sign-off reads
 ``constraints/func.sdc`` and picks them at each corner alone. The memories' paths in both runs rest on their
-typical-only views.
+typical-only views. The cause of the larger clock offset in the release candidate was not traced, and no
+model of this build passes the check at SS.
