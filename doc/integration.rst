@@ -7,8 +7,8 @@ clock, time and test the block in your chip. The behaviour of the block is fixed
 specification, and the ports, the registers and the outcome of colliding requests are given in the Guastalla-EC
 interface description.
 
-Figures are taken from run record First sign-off unless a figure names another run. Timing of the Liberty models
-comes from run record Liberty model check.
+Figures are taken from run record Release candidate unless a figure names another run. Timing of the Liberty
+models comes from run record Liberty model check, which was run on the same build.
 
 Hand-off views
 --------------
@@ -51,7 +51,7 @@ wrote it. The built views are not committed.
 Outline and pins
 ----------------
 
-The block is a rectangle of 161.46 x 81.81 um (13,209 um2, First sign-off). Its core is 159.30 x 79.65 um, set
+The block is a rectangle of 161.46 x 81.81 um (13,209 um2, Release candidate). Its core is 159.30 x 79.65 um, set
 1.08 um inside every edge. Every signal pin sits on the outline. The sample streams are on M4 on the west and east
 edges, and the register port, the clocks, the resets and the scan ports are on M5 on the north and south edges.
 
@@ -93,21 +93,26 @@ with the memories' clock pins on the register tree.
      - Skew (ps)
      - Run
    * - ``clk``, SS
-     - 285.2
-     - 32.2
-     - First sign-off
+     - 312.0
+     - 49.7
+     - Release candidate
    * - ``clk``, FF
-     - 176.2
-     - 27.4
-     - First sign-off
+     - 194.6
+     - 40.1
+     - Release candidate
    * - ``cfg_clk``, SS
-     - 115.8
-     - 7.7
-     - First sign-off
+     - 117.9
+     - 9.1
+     - Release candidate
+   * - ``cfg_clk``, FF
+     - 70.1
+     - 6.8
+     - Release candidate
 
 The insertion delay above is the latest arrival at a register or memory clock pin, counted from the clock source
-with the assumed ``BUFx4_ASAP7_75t_L`` driver and with the 5% derate. Sign-off gave the mean arrival at the
-registers at every corner, with the same driver and derate.
+with the assumed ``BUFx4_ASAP7_75t_L`` driver and with the 5% derate, as the project's own clock check reports it.
+The registers on the ports lie within 11.8 ps of the mean arrival of ``clk`` at SS. Sign-off gave the mean arrival
+at the registers at every corner, with the same driver and derate.
 
 .. list-table::
    :header-rows: 1
@@ -118,17 +123,17 @@ registers at every corner, with the same driver and derate.
      - Mean arrival at FF (ps)
      - Run
    * - ``clk``
-     - 245.3
-     - 182.4
-     - 147.6
-     - First sign-off
+     - 260.7
+     - 194.1
+     - 157.1
+     - Release candidate
    * - ``cfg_clk``
-     - 104.8
-     - 77.8
-     - 62.7
-     - First sign-off
+     - 105.7
+     - 78.3
+     - 62.8
+     - Release candidate
 
-The skew at TT was not measured, and the skew over all sinks of ``clk`` at sign-off was 31 ps at SS.
+The skew at TT was not measured, and the skew over all sinks of ``clk`` at sign-off was 47.0 ps at SS.
 
 The Liberty models give the clock latency inside the block as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs on ``clk`` and ``cfg_clk``. These are the earliest and the latest nominal arrival
@@ -144,30 +149,31 @@ delay of the pin when you balance your clock tree.
      - ``clk`` budget reference, late and early (ps)
      - ``cfg_clk`` budget reference, late and early (ps)
    * - SS
-     - 203.9, 247.1
-     - 83.6, 95.3
-     - 264.9, 225.6
-     - 112.7, 96.4
+     - 211.6, 271.1
+     - 83.5, 96.7
+     - 281.0, 240.6
+     - 113.7, 97.3
    * - TT
-     - 153.5, 189.7
-     - 62.2, 72.6
-     - 196.6, 168.2
-     - 83.7, 71.8
+     - 159.4, 208.9
+     - 62.5, 72.6
+     - 208.8, 179.3
+     - 84.5, 72.5
    * - FF
-     - 124.9, 157.1
-     - 50.2, 59.9
-     - 158.8, 136.6
-     - 67.5, 58.1
+     - 129.7, 174.0
+     - 50.6, 59.3
+     - 168.6, 145.5
+     - 68.0, 58.6
 
-All figures in this table come from run Liberty model check. The budget reference is the clock arrival at the
-register nearest the mean arrival, which the port budgets of ``guastalla_ec_func.sdc`` count from. It includes
-the assumed driver and the 5% derate, which the model's figures leave out.
+The model figures are the rise values of the arcs in the models of the release candidate, which are the committed
+models. The budget references come from run Liberty model check on the same build. The budget reference is the
+clock arrival at the register nearest the mean arrival, which the port budgets of ``guastalla_ec_func.sdc`` count
+from. It includes the assumed driver and the 5% derate, which the model's figures leave out.
 
 The port budgets below count from that reference, not from the pin. You meet the pin correctly when your
 converter registers, which launch ``rx_*`` and ``ref_*`` and capture ``out_*``, are clocked at about the same
 time as the block's registers. In practice your clock tree treats the ``clk`` pin as a sink with the model's
 insertion delay, so that the clock reaches the pin earlier than your converter registers by that delay. If your
-converter registers are clocked when the clock reaches the pin instead, the inputs lose about 250 ps of hold
+converter registers are clocked when the clock reaches the pin instead, the inputs lose about 260 ps of hold
 margin at SS and the outputs lose as much setup margin. With the Liberty models in your timing run these offsets
 are timed for you, because the models' arcs are referred to the pins.
 
@@ -251,10 +257,11 @@ own derates (5% on cells and nets, 10% on the memories), and their clock-to-outp
 your own cell derate to them. The models describe the functional mode only.
 
 The models were timed against the extracted block at all three corners with these budgets, drivers and loads
-(run Liberty model check). Every port slack of the models lies within 6 ps of the block's. The worst difference
-is 5.7 ps at SS, 4.8 ps at TT and 3.9 ps at FF. Through the models, setup at the inputs on ``clk`` and hold at
-the outputs on ``clk`` read up to that much more slack than the block, so you should keep that margin on those
-paths.
+(run Liberty model check). The worst difference in any port slack is 6.4 ps at SS, 5.5 ps at TT and 4.4 ps at FF,
+and the check failed at SS, where the hold slack of the ``out_*`` ports and ``scan_out[6]`` reads 6.2 to 6.4 ps
+more through the models than in the block, against a tolerance of 6 ps. Through the models, setup at the inputs
+on ``clk`` reads up to 5.3 ps and hold at the outputs on ``clk`` up to 6.4 ps more slack than the block, so you
+should keep that margin on those paths.
 
 Register port
 -------------
@@ -280,51 +287,52 @@ at every flop, and your pattern generator must count that. Chains 0 to 6 are clo
    * - Chain
      - Clock
      - Flops
-     - Input
-     - Output
+     - Input, position on the south edge (um)
+     - Output, position on the south edge (um)
    * - 0
      - ``clk``
      - 731
-     - ``scan_in[0]``
-     - ``scan_out[0]``
+     - ``scan_in[0]``, 1.884
+     - ``scan_out[0]``, 30.588
    * - 1
      - ``clk``
      - 731
-     - ``scan_in[1]``
-     - ``scan_out[1]``
+     - ``scan_in[1]``, 32.844
+     - ``scan_out[1]``, 53.052
    * - 2
      - ``clk``
      - 731
-     - ``scan_in[2]``
-     - ``scan_out[2]``
+     - ``scan_in[2]``, 54.444
+     - ``scan_out[2]``, 61.500
    * - 3
      - ``clk``
      - 732
-     - ``scan_in[3]``
-     - ``scan_out[3]``
+     - ``scan_in[3]``, 62.892
+     - ``scan_out[3]``, 75.516
    * - 4
      - ``clk``
      - 731
-     - ``scan_in[4]``
-     - ``scan_out[4]``
+     - ``scan_in[4]``, 77.580
+     - ``scan_out[4]``, 92.460
    * - 5
      - ``clk``
      - 731
-     - ``scan_in[5]``
-     - ``scan_out[5]``
+     - ``scan_in[5]``, 92.556
+     - ``scan_out[5]``, 115.980
    * - 6
      - ``clk``
      - 732
-     - ``scan_in[6]``
-     - ``scan_out[6]``
+     - ``scan_in[6]``, 116.940
+     - ``scan_out[6]``, 158.172
    * - 7
      - ``cfg_clk``
      - 210
-     - ``scan_in[7]``
-     - ``scan_out[7]``
+     - ``scan_in[7]``, 1.788
+     - ``scan_out[7]``, 84.828
 
-The chains hold 5,329 flops in all (First sign-off, own scan shift check, which shifted every chain without
-loss).
+The chains hold 5,329 flops in all (Release candidate, own scan shift check, which shifted every chain without
+loss). The port positions are pin centres in the committed abstract, from the west edge. Each port stands within
+0.1 um of the centre of the first or last flop of its chain.
 
 .. list-table::
    :header-rows: 1
@@ -346,7 +354,7 @@ With ``scan_mode`` at 1 the reset synchronizers pass ``rst_n`` and ``cfg_rst_n``
 controls the resets. Every clock gate is open while ``scan_en`` is 1.
 
 The four-state reset simulation of the final netlist leaves no control output unknown after reset, but
-``scan_out`` stays unknown (5 bits at the end of the run, First sign-off), because the last flops of the chains
+``scan_out`` stays unknown (4 bits at the end of the run, Release candidate), because the last flops of the chains
 are pipeline registers without reset. You must mask ``scan_out`` until you have shifted each chain through once.
 
 Power
@@ -359,32 +367,73 @@ Power
      - Value
      - Run
    * - Power in the workload run at TT
-     - 43.7 mW, 35.3 mW of it in the memories
-     - First sign-off
+     - 43.8 mW, 35.4 mW of it in the memories
+     - Release candidate
    * - Memory power assumed for the IR drop
      - 1.5 mW each coefficient memory, 0.5 mW each history memory, 10 mW in all
      - specification
    * - Static IR drop
      - 1.68% (11.7 mV), limit 3% of the supply on each rail
-     - First sign-off
+     - Release candidate
    * - Flops behind a clock gate
      - 3,972 of 5,329 (74.5%), behind 12 gates
-     - First sign-off, final netlist
+     - Release candidate, final database
 
 The IR drop was computed with the supply fed over all the block's M8 straps. Your drop from the bumps to the
 straps comes on top of it.
 
+The gated share is counted by ``scripts/gated_share.tcl``, which follows the ``GCLK`` output of every clock gate
+through the clock buffers to the flops' clock pins and fails on any other cell it meets there. Each lane has two
+gates, one before 200 delay-line flops and one before 462 pipeline flops. You can count it on another database
+with ``GATED_DATABASE=build/guastalla_ec/12_final.odb openroad -no_init -exit scripts/gated_share.tcl``.
+
 What was not checked
 --------------------
 
-Paths through the memories and their power rest on their typical-only views, derated by 10% at every corner. The
-DRC deck ran on 36 of the 153 windows of the die. LVS traced metal and vias to the cells' pins with the memories
-as black boxes. The comparison with the RTL was made with ``scan_en`` at 0 and leaves out ``scan_out``, and the
-activity for power comes from a run without cell delays. ASAP7 has no antenna rules, so no antenna check was run.
+Paths through the memories and their power rest on their typical-only views, derated by 10% at every corner.
+Sign-off printed a note on each estimate or omission of its checks. ASAP7 has no antenna rules, so no antenna
+check was run.
 
-The ECO stage found nothing to repair, so its repair branch did not run on the signed-off database. A rebuild
-from a clean checkout showed that the clock tree stage is not repeatable to the byte at 8 threads, so a rebuilt
-layout can differ from these figures by a few picoseconds.
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off check
+     - What it estimated or left out
+   * - Size
+     - The design has 42,476 logic cells of the 100,000 planned.
+   * - Crossings
+     - The ``shift`` mode only shifts the scan chains and was not searched. An input that the SDC times against a
+       clock is taken as synchronous. Only the structure of each crossing is checked, and Gray coding, pulse
+       widths and the stability of the data are left to the testbench.
+   * - Equivalence of the netlists, comparison with the RTL
+     - Both were compared with ``scan_en`` at 0 and leave out ``scan_out[7:0]``. The comparison with the RTL is
+       not a full proof, because 2 of its 16,508 compare points (``u_reg_port_cfg.held_addr_q[11]`` and
+       ``u_reg_port_cfg.held_addr_q[9]``) rest on 20,000 random cycles.
+   * - Electrical
+     - Neither Liberty nor the SDC limits fanout.
+   * - Slack
+     - Paths that touch the memories are estimates, because their timing views are typical only.
+   * - Corners
+     - One set of RC rules serves the slow and the fast corner.
+   * - LVS
+     - The memories are black boxes taken as their LEF pins. ASAP7 has no LVS deck, so the metal and vias of the
+       GDS were traced to the cells' pins and no device was extracted.
+   * - Constraints
+     - ``rst_n`` and ``cfg_rst_n`` are timed by ``set_max_delay`` alone, with no port budget.
+   * - Power
+     - The activity comes from a run without cell delays, so glitch power is left out. The memories' power is only
+       what their Liberty views and the assumed memory power state, so power and IR drop are estimates.
+   * - Routing
+     - Nets with a non-default rule were held to the LEF spacing, not to that rule's.
+   * - IR drop
+     - Static, with ideal supplies on the eight M8 straps of each net.
+   * - DRC
+     - The deck ran on 36 of the 153 windows of the die, with the memories as black boxes. 21,507 markers lie in 16
+       rules that stock blocks break too, and were not judged.
+
+The ECO stage found nothing to repair on the release candidate, so its repair branch did not run on that
+database. Two builds of commit a8279e6 at seven threads gave equal databases at every stage through detailed
+routing (run record Repeatable builds). The ECO, final and later stages of a rebuild were not compared.
 
 The Liberty models were checked in the functional mode only, and the parasitics of all three corners come from
 the one extraction.
@@ -412,4 +461,4 @@ column.
 
 To check the columns on the final DEF, you run ``make slice-check DESIGN=build/guastalla_ec/12_final.def``. It
 fails unless every scripted register stands in its column, in bit order, with its recorded master. On the
-signed-off DEF it passed for 2,184 registers in 6 lanes (First sign-off).
+final DEF of the release candidate it passed for 2,184 registers in 6 lanes (Release candidate).
