@@ -18,13 +18,18 @@ set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 
 # Name the class of an endpoint from its register or pin
-proc endpoint_class {pin} {
+proc endpoint_class {pin startpoint} {
+  if {[regexp {u_reset_(core|cfg)\.stage2_q} $startpoint]} {
+    return "synchronous clears from the reset synchronizers"
+  }
   set rules {
     {/ENA$}                                         "clock-gate enable"
     {/SI$}                                          "scan"
     {u_coefficient_ram\..*/(wd_in|w_mask_in)}       "update write data to the coefficient macros"
     {u_coefficient_ram\..*/(addr_in|ce_in|we_in)}   "coefficient macro address and controls"
     {u_history_ram|u_history\..*u_macro/}           "history macro pins"
+    {u_reg_port|u_reset|synchron|stage[12]_q}       "crossings and register port"
+    {^u_history|^u_input_stage}                     "history and input"
     {write_data_q|write_enable_q}                   "update write data to the coefficient macros"
     {select_q|selected_q|delay_line_q|tap_q}        "ten-way selects"
     {captured_word_q|coefficient_q|read_capture_q|port_capture_q} "coefficient reads"
@@ -32,8 +37,6 @@ proc endpoint_class {pin} {
     {accumulator_}                                  "accumulators"
     {u_reduction|out_}                              "reduction and output"
     {u_update_engine|term_q|gradient_|error_}       "update terms"
-    {u_reg_port|u_reset|synchron|stage[12]_q}       "crossings and register port"
-    {u_history|u_input_stage}                       "history and input"
   }
   foreach {pattern class} $rules {
     if {[regexp $pattern $pin]} {
@@ -55,7 +58,7 @@ foreach end [lrange $ends 0 19] {
   incr rank
   set endpoint [get_full_name [get_property $end endpoint]]
   set startpoint [get_full_name [get_property $end startpoint]]
-  set class [endpoint_class $endpoint]
+  set class [endpoint_class $endpoint $startpoint]
   dict incr counts $class
   puts $handle [format "%-4d %9.1f  %-44s %-70s %s" $rank [get_property $end slack] \
     $class $endpoint $startpoint]
@@ -68,9 +71,26 @@ puts $handle "\n# Endpoints by class"
 dict for {class count} $counts {
   puts $handle [format "%3d  %s" $count $class]
 }
+
+# Give the worst endpoint of each class among the worst 2,000
+set worst {}
+foreach end [find_timing_paths -path_delay $side -group_path_count 2000 -endpoint_path_count 1 -sort_by_slack] {
+  set endpoint [get_full_name [get_property $end endpoint]]
+  set class [endpoint_class $endpoint [get_full_name [get_property $end startpoint]]]
+  if {![dict exists $worst $class]} {
+    dict set worst $class [list [get_property $end slack] $endpoint]
+  }
+}
+puts $handle "\n# Worst endpoint of each class among the worst 2,000"
+dict for {class entry} $worst {
+  puts $handle [format "%9.1f  %-48s %s" [lindex $entry 0] $class [lindex $entry 1]]
+}
 close $handle
 
 # Write the five worst paths in full
+set handle [open $out.paths w]
+puts $handle "# Written by scripts/worst_paths.tcl from $::env(WORST_DESIGN), $side, corner $corner, mode $mode"
+close $handle
 report_checks -path_delay $side -group_path_count 5 -endpoint_path_count 1 -sort_by_slack \
-  -fields {slew cap fanout} -digits 1 > $out.paths
+  -fields {slew cap fanout} -digits 1 >> $out.paths
 puts "Worst paths: $rank endpoints written to $out"
