@@ -130,3 +130,25 @@ The records beside this file give the detail.
      - +5.2
      - 0
      - 0
+   * - :doc:`repeatable_builds`, two builds side by side
+     - a8279e6 (compressor module, RTL proven equal to 8056833)
+     - detailed route, every stage equal in both
+     - 48,396 placed
+     - same
+     - same
+     - +15.4 at global route
+     - 0
+     - +10.1 at global route
+     - 0
+     - not run
+   * - :doc:`release_candidate`, extracted parasitics
+     - a8279e6 through routing, f53cd05 after it
+     - sign-off, SIGNOFF FAIL (clock slew 63 ps at one pin, views out of date)
+     - 48,396 placed
+     - 6,542 standard cells
+     - 60.8%
+     - +15.7
+     - 0
+     - +2.6
+     - 0
+     - 0
