@@ -170,8 +170,11 @@ chip team needs.
      - The ECO stage's repair branch had never run on a real miss, and on a scratch database it stopped in the
        resizer (``RSZ-0074``) and once in the global router.
      - serious
-     - See the run record ECO stage proof.
-     - run record ECO stage proof
+     - The resizer keeps placement estimates for the nets it changes inside an incremental global route, and
+       unchanged cells are locked. A 20 ps miss was repaired and routed to zero violations, but the router left
+       the off-track ``clk`` port open, so that proof failed sign-off on routing. The stage therefore repairs
+       only real misses.
+     - run record ECO stage proof (open: the ``clk`` port stub)
    * - R18
      - The carry-save compressor was written twice, as functions in the lane and in the update engine.
      - minor
@@ -188,11 +191,20 @@ chip team needs.
      - The hand-off views were written from an SDC that read project variables, were not kept, and no check showed
        that the Liberty models give the block's own port timing.
      - minor
-     - See the run record Liberty model check.
-     - sign-off item rebuilt, run record Liberty model check
+     - The views are written by a session of one corner or mode each, with the block's derates and early
+       models for hold, committed under ``views/`` and compared with every build. The model check passed on
+       the first signed-off layout and missed by up to 0.4 ps at SS on the release candidate.
+     - sign-off item rebuilt, run record Liberty model check (open: 6.4 ps against 6 ps at SS)
    * - R21
      - The floorplan derived the die from each new synthesis, so the outline could move after RTL freeze.
      - minor
      - The floorplan holds the frozen 161.46 x 81.81 um die and stops with a message when a synthesis would need
        another outline.
      - the locked ``die_area_um2`` goal, the floorplan stage's stop
+   * - R22
+     - Three coefficient registers of lane 2 were placed about 100 um from their macro, and the tree builder left
+       them on a leaf whose net spans 118 um. Their clock pin saw 63 ps at TT against the 60 ps limit.
+     - serious
+     - Each register more than 30 um from its leaf buffer gets a copy of that buffer beside it, on the same
+       parent net.
+     - sign-off item clocks (run records Release candidate and Release sign-off)
