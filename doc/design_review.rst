@@ -208,3 +208,9 @@ chip team needs.
      - Each register more than 30 um from its leaf buffer gets a copy of that buffer beside it, on the same
        parent net.
      - sign-off item clocks (run records Release candidate and Release sign-off)
+   * - R23
+     - The specification said that the staging rules apply to the coefficient addresses of lanes that do not
+       exist, while the RTL and the reference model neither stage nor refuse their halves.
+     - minor
+     - The specification now states what the RTL and the model do, which no output depends on.
+     - the testbench's port access check, which takes those accesses as unknown

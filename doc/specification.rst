@@ -261,7 +261,7 @@ held on the ``cfg_clk`` side and are reset by ``cfg_rst_n``.
 Coefficient word ``10 x set + tap`` holds tap ``tap`` of set ``set``. Words 30 and 31 are stored but never used by
 the filter. A coefficient half reads as the 23-bit part sign-extended to 32 bits, and a write takes bits 22 to 0
 of the data. A lane number at or above ``ECHO_LANES + ADJ_LANES`` holds nothing: its words read 0 and ignore
-writes, and the staging rules below apply to it as to any coefficient address.
+writes, and its halves are neither staged nor refused by the staging rules below.
 
 A 46-bit word is accessed as two halves, I first. An I-half write is staged on the ``cfg_clk`` side and
 acknowledged without reaching the macro. The following Q-half write of the same word sends the whole word, so the
