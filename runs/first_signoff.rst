@@ -97,3 +97,8 @@ reports), but the clock-tree database itself differed, and global route then
 gave +8.8 ps of setup slack at SS against +2.1 ps. The tree stage is therefore
 not repeatable to the byte at 8 threads, and the figures of a rebuilt layout can
 differ from those above by a few picoseconds.
+
+Both items were taken up later. The tree stage's difference came from
+``optimize_mirroring`` run in the session that had repaired the placement (run
+record Repeatable builds), and the ECO stage's repair branch was fixed and run on
+a real miss (run record ECO stage proof).
