@@ -59,3 +59,9 @@ The comparison of the final DEF follows below for the release commit.
 
 The comparison script is seen to fail on a changed or missing stage by its
 negative test ``tests/compare_builds/test_compare_builds.sh``, which runs in CI.
+
+Two builds of commit 893d672, which changed the tree and global-route stages,
+were again equal at every stage through detailed routing (``8_cts.odb``
+3f8a311d, ``9_grt.odb`` bf6c1c30, ``10_route.odb`` 71d0beeb in both; run record
+Release run). No pair has yet been compared after the ECO stage, so the final DEF
+has not been shown to repeat.

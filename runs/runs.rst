@@ -152,3 +152,14 @@ The records beside this file give the detail.
      - +2.6
      - 0
      - 0
+   * - :doc:`release_run`, two builds side by side
+     - 893d672 (far clock sinks on their own leaf buffers, 15 ps hold margin at global route)
+     - ECO stage, both builds equal through detailed routing
+     - about 49,200 placed
+     - not measured
+     - not measured
+     - +56.5 (flow extraction)
+     - 0
+     - +5.5 (flow extraction)
+     - 0
+     - not run

@@ -8,49 +8,105 @@ clock of 1.1264 GHz, 11 cycles for each sample at 102.4 Msps, and a 50 MHz regis
 
 ![Placed layout](runs/layout_placed.png)
 
-The picture shows the placed block: the two history macros and the six coefficient macros in their staggered
-columns on the west, the bit-ordered slice columns of each lane in red, flops in blue and buffers in green. The
-routed layout is in `runs/routed_layout.png`.
+The picture shows the placed block of the first sign-off: the two history macros and the six coefficient macros
+in their staggered columns on the west, the bit-ordered slice columns of each lane in red, flops in blue and
+buffers in green. The routed layout of that run is in `runs/routed_layout.png`.
 
-The block is signed off: `make signoff` on commit 9ecee26 gave `SIGNOFF PASS` and every one of the project's own
-checks passed (run record First sign-off).
+## Status
+
+The last signed-off layout is commit 9ecee26 (RTL of commit 8056833), whose `make signoff` gave `SIGNOFF PASS`
+(run record First sign-off). Release 1.0 is not yet made:
+
+- The release candidate (commit a8279e6 through routing, f53cd05 after it) carries every closure change and
+  passed 26 of the 28 sign-off checks. It failed `clocks` on one register's clock-pin slew (63.0 ps against 60 ps
+  at TT) and `rebuilt` because the committed views were older (run record Release candidate).
+- Commit 893d672 fixes the clock slew at its cause and raises the global-route hold margin. Two clean builds of
+  it were equal at every stage through detailed routing. Their ECO stage found 28 slew violations on one net
+  (325 ps against 320 ps) and began to repair them, and the run had not reached sign-off when this status was
+  written (run record Release run).
 
 ## Targets and results
 
-Figures come from the sign-off run on commit 9ecee26 unless the row names another run; the run records are in
-`runs/`.
+Figures come from the sign-off run of the release candidate (run record Release candidate) unless the row names
+another run. That run is not signed off, for the reasons above.
 
-| Target | Limit | Result | Run |
-| --- | --- | --- | --- |
-| Core clock `clk` at SS | 887.784 ps (1.1264 GHz) | setup slack +3.6 ps, extracted | First sign-off, commit 9ecee26 |
-| Hold at FF | met | +5.2 ps | same |
-| Throughput (`bench_cycles_per_sample`) | at most 11 | 11 | same, bench run `test=workload` |
-| Latency (`bench_latency_cycles`) | at most 20 | 18 | same |
-| Placed cells | about 50,000 | 48,323 standard cells and 8 macros | same |
-| Utilization | 54% at the start | 53.7% at the floorplan, 60.7% routed | same |
-| Outline | 2:1 rectangle | 161.46 x 81.81 um die, 159.30 x 79.65 um core | same |
-| Clock insertion | at most 350 ps | 285.2 ps at SS, 176.2 ps at FF | own clock check, same run |
-| Clock skew | within 80 ps | 32.2 ps at SS, 27.4 ps at FF | same |
-| Signal routing | M1 to M7 | nothing above M7, 0 router and 0 DRC violations | same |
-| Static IR drop | within 3% per rail | 1.68% | same |
-| SLVT share | at most 25% | 0% (LVT only) | same |
-| Placed setup WNS before the tree | no worse than -44 ps | +12.5 ps | Six-lane placement and repair, commit c04ac5b |
+| Target | Limit | Result |
+| --- | --- | --- |
+| Core clock `clk` at SS | 887.784 ps (1.1264 GHz) | setup slack +15.7 ps, extracted, 5% OCV |
+| Hold at SS and FF, both modes | met | +2.6 ps at FF, +20.0 ps at SS |
+| Guard band (specification, Clocking and timing budget) | setup +9 ps, hold +5 ps | setup met, hold missed by 2.4 ps |
+| Throughput (`bench_cycles_per_sample`) | at most 11 | 11 |
+| Latency (`bench_latency_cycles`) | at most 20 | 18 |
+| Placed cells | about 50,000 | 48,396 standard cells and 8 macros |
+| Utilization | 54% at the start | 53.7% at the floorplan, 60.8% routed |
+| Outline (`die_area_um2`) | at most 13,210 um2, 2:1 | 161.46 x 81.81 um, 13,209 um2 |
+| Clock insertion | at most 350 ps | 312.0 ps at SS, 194.6 ps at FF (own clock check) |
+| Clock skew | within 80 ps | 49.7 ps at SS, 40.1 ps at FF (own clock check) |
+| Clock-pin slew at TT | at most 60 ps | 63.0 ps at one register (missed, fixed in 893d672) |
+| Signal routing | M1 to M7 | nothing above M7, 0 router and 0 DRC violations |
+| Static IR drop | within 3% per rail | 1.68% |
+| Power, workload at TT | reported | 43.8 mW, 35.4 mW of it in the memories |
+| SLVT share | at most 25% | 0% (LVT only) |
+| Mutants caught | all | 100% of all and of control mutants |
+| Placed setup WNS before the tree | no worse than -44 ps | +12.5 ps (run record Six-lane placement and repair) |
 
-The lane count (six, the plan's four echo and two adjacent lanes) is the one that comes nearest 50,000 placed cells;
-the run record First synthesis cell count gives the counts behind it. Timing and power through the memories are estimates,
-because their Liberty views are typical only.
+Timing and power through the memories are estimates, because their Liberty views are typical only.
+
+## Closed and open
+
+Closed:
+
+- Repeatable builds: `optimize_mirroring` runs in a session of its own, and two clean builds of one commit give
+  equal databases at every stage through detailed routing, for a8279e6 and again for 893d672 (run record
+  Repeatable builds).
+- Setup margin: +15.7 ps at SS on the release candidate, against the guard band's +9 ps.
+- The ECO stage repairs a real miss without the resizer's crash (run record ECO stage proof).
+- Scan ports stand under their chains (run record Scan ports under their chains).
+- The outline is fixed since the freeze, and the floorplan stops if a netlist would need another.
+- The carry-save compressor is one module, proven equivalent to the frozen RTL (run record Compressor module).
+- Every mutant that sign-off plants is caught (run record Mutants and coverage).
+- Hand-off views are committed under `views/`, and the integration notes are in `doc/integration.rst`.
+
+Open:
+
+| Item | Figure | Cause |
+| --- | --- | --- |
+| Sign-off of the closing commit | not run to the end | the release run of 893d672 was in its ECO stage when this status was written |
+| Clock-pin slew at TT | 63.0 ps against 60 ps at one register | registers placed far from their leaf buffer; fixed in 893d672, not yet signed off |
+| Hold guard band at FF | +2.6 ps against +5 ps | detailed routing took 7.4 ps from the global-route estimate; the margin there is 15 ps from 893d672 |
+| Liberty model check at SS | output hold up to 6.4 ps optimistic against a 6 ps tolerance | a clock offset of the model at SS, not traced (run record Liberty model check) |
+| ECO repair on a routed layout | `clk` port left open in its proof | the router reroutes untouched nets and no track crosses the off-track `clk` pin (run record ECO stage proof) |
+| Memory timing and power | estimates | typical-only Liberty views, derated by 10% |
+| DRC | 36 of 153 windows | sign-off samples the deck |
+| `scan_out` after reset | 4 bits unknown in the four-state simulation | the chains end on pipeline registers without reset |
+
+## Release 1.0
+
+Release 1.0 will be the first commit whose `make signoff`, from a clean checkout in an empty build folder, gives
+`SIGNOFF PASS` with the record and rebuilt checks and passes every own check. To make that run:
+
+    git checkout COMMIT
+    ln -sfn /path/to/an/empty/folder build      # optional, build/ may be a plain folder
+    make signoff
+
+`make signoff` runs every stage at seven threads (`NUM_THREADS`), the thread count at which two builds were shown
+to repeat, and took about 2 hours on 15 cores with a second build beside it. After a run that changes the
+figures or the views, `make signoff RECORD=1` writes `runs/signoff.csv` and `make views-commit` refreshes
+`views/`, and both are committed before the confirming run.
 
 ## RTL freeze
 
-The RTL is frozen at commit 8056833. A later RTL change needs a reason from a report, a review or a failing test,
-named in its commit message.
+The RTL was frozen at commit 8056833. One change followed, with its reason: the carry-save compressor, written
+twice as functions, became one module (commit f75050c, review finding R18), proven equivalent to the frozen RTL.
+A later RTL change needs a reason from a report, a review or a failing test, named in its commit message.
 
 ## Sign-off
 
 Sign-off is the installed `signoff` command, configured in `signoff/guastalla_ec.toml`, which includes the locked
 limits `signoff/guastalla_ec.limits.toml`. The block is flat: it has one level, `guastalla_ec`, so the level's
 timing is the flat timing, and no flat run of its own is needed. `make signoff` rebuilds every stage from the RTL
-to the GDS and the hand-off views, runs the whole `signoff run`, and runs the project's own checks:
+to the GDS and the hand-off views, runs the whole `signoff run` (comparing its figures with `runs/signoff.csv`,
+or writing them with `RECORD=1`), and runs the project's own checks:
 
 | Check | Script | Limit |
 | --- | --- | --- |
@@ -59,7 +115,11 @@ to the GDS and the hand-off views, runs the whole `signoff run`, and runs the pr
 | SLVT share | `scripts/check_slvt.py` | at most 25% of cells |
 | Scan shift through every chain | `scripts/scan_shift.py` | eight chains shift without loss |
 | Slice columns on the final DEF | `make slice-check` | every scripted register in its column, in bit order |
-| Floorplan and scan targets | `scripts/check_floorplan.sh` | utilization, halos, pin sides, macros, layers, chains |
+| Floorplan and scan targets | `scripts/check_floorplan.sh` | utilization, halos, pin sides, macros, layers, chains and their ports |
+| Liberty models against the block | `scripts/check_model.py` | every port slack within 6 ps of the block's |
+
+Two further scripts serve the release: `scripts/compare_builds.sh` compares two builds stage by stage by
+checksum, and `make worst-paths` lists the worst endpoints by class on sign-off's parasitics.
 
 An open item would stand in `signoff/pending` with its figure and cause; the list is empty.
 
@@ -68,21 +128,23 @@ An open item would stand in `signoff/pending` with its figure and cause; the lis
 | Folder | Contents |
 | --- | --- |
 | `rtl/` | SystemVerilog RTL, one module per file, top `guastalla_ec` |
-| `tb/` | self-checking top-level testbench and the SRAM models it uses |
+| `tb/` | self-checking top-level testbench, the SRAM models it uses and its planted faults |
 | `model/` | bit-exact reference model and the vector generator |
 | `tests/cases/` | vectors written by `model/cases.py` |
+| `tests/` (other folders) | negative tests of the project's own checks |
 | `constraints/` | SDC for the modes `func` and `shift` |
-| `flow/` | Tcl flow library and the block's setup, floorplan, clock and ECO files |
-| `scripts/` | the project's own checks |
+| `flow/` | Tcl flow library, stages, makefiles and the block's setup, floorplan, clock and ECO files |
+| `scripts/` | the project's own checks and reports |
 | `signoff/` | sign-off configuration, locked limits and the list of open items |
-| `doc/` | specification, interface description and design review |
+| `views/` | committed hand-off views (LEF, Liberty, SDC), written by `flow/stages/views.tcl` |
+| `doc/` | specification, interface description, integration notes and design review |
 | `runs/` | runs table and run records |
 
 ## Tools
 
 You need these tools on the path: `signoff` (the project's sign-off command, required), Verilator 5, Icarus
-Verilog, Yosys with `read_slang`, OpenROAD, KLayout and Python 3. The flow uses the ASAP7 platform of OpenROAD-flow-scripts where it
-is installed (`$FLOW_HOME/platforms/asap7`).
+Verilog, Yosys with `read_slang`, OpenROAD, KLayout and Python 3. The flow uses the ASAP7 platform of
+OpenROAD-flow-scripts where it is installed (`$FLOW_HOME/platforms/asap7`).
 
 ## Build and test
 
@@ -91,7 +153,8 @@ The test command is
     make ci
 
 It runs `signoff run signoff/guastalla_ec.toml --only lock,design,bench,coverage,mutants`, the flow from synthesis
-through global placement, `signoff run --early` on the placed database and the floorplan check. Other targets:
+through scan stitching, `signoff run --early` on the placed database, the floorplan and chain checks, and the
+negative tests of the floorplan, scan port and build comparison checks. Other targets:
 
 | Target | Does |
 | --- | --- |
@@ -99,10 +162,14 @@ through global placement, `signoff run --early` on the placed database and the f
 | `make synth` | synthesis |
 | `make place` | floorplan, grid, scan flop swap, slice placement, global placement |
 | `make repair` | timing repair at SS and FF and detailed placement |
-| `make cts` | scan stitching, clock trees, repair after the tree |
+| `make stitch cts` | scan stitching, clock trees, repair after the tree |
 | `make route` | global and detailed routing |
-| `make gds views` | ECO stage, fill, final netlist and DEF, GDS, and the hand-off views (LEF, Liberty for SS, TT and FF, netlist, SPEF, SDC) |
+| `make eco final gds` | ECO stage, fill, final netlist and DEF, GDS |
+| `make views` | hand-off views (LEF, Liberty for SS, TT and FF with early models, netlist, SPEF, SDC of each mode) |
+| `make views-commit` | copies the small views of a build to `views/` and regenerates the pin table |
+| `make model-check` | times the Liberty models against the extracted block |
 | `make signoff` | every stage to the GDS and views, the whole `signoff run` and the project's own checks |
-| `make picture` | layout picture of the placed design |
+| `make worst-paths` | worst endpoints by class on the last sign-off run's parasitics |
+| `make picture route-picture` | layout pictures of the placed and the routed design |
 
 `build/` holds every generated file and can be a link to a cache folder.
