@@ -155,7 +155,7 @@ The records beside this file give the detail.
    * - :doc:`release_run`, two builds side by side
      - 893d672 (far clock sinks on their own leaf buffers, 15 ps hold margin at global route)
      - ECO stage, both builds equal through detailed routing
-     - about 49,200 placed
+     - not measured
      - not measured
      - not measured
      - +56.5 (flow extraction)
