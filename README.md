@@ -10,7 +10,8 @@ clock of 1.1264 GHz, 11 cycles for each sample at 102.4 Msps, and a 50 MHz regis
 
 The picture shows the placed block of the first sign-off: the two history macros and the six coefficient macros
 in their staggered columns on the west, the bit-ordered slice columns of each lane in red, flops in blue and
-buffers in green. The routed layout of that run is in `runs/routed_layout.png`.
+buffers in green. The routed layout of that run is in `runs/routed_layout.png`, and the routed layout of the
+release candidate (M2 to M7 with the M6 and M7 straps) in `runs/release_candidate_layout.png`.
 
 ## Status
 
@@ -20,10 +21,10 @@ The last signed-off layout is commit 9ecee26 (RTL of commit 8056833), whose `mak
 - The release candidate (commit a8279e6 through routing, f53cd05 after it) carries every closure change and
   passed 26 of the 28 sign-off checks. It failed `clocks` on one register's clock-pin slew (63.0 ps against 60 ps
   at TT) and `rebuilt` because the committed views were older (run record Release candidate).
-- Commit 893d672 fixes the clock slew at its cause and raises the global-route hold margin. Two clean builds of
-  it were equal at every stage through detailed routing. Their ECO stage found 28 slew violations on one net
-  (325 ps against 320 ps) and began to repair them, and the run had not reached sign-off when this status was
-  written (run record Release run).
+- Commit 893d672 gives each register far from its clock leaf buffer a buffer of its own and raises the
+  global-route hold margin. Two clean builds of it were equal at every stage through detailed routing. In the
+  first, the ECO stage found 28 slew violations on one net (325 ps against 320 ps) and began to repair them, and
+  the run had not reached sign-off when this status was written (run record Release run).
 
 ## Targets and results
 
