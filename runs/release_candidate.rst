@@ -126,3 +126,6 @@ The clock slew fix and the 15 ps hold margin were checked on the tree stage only
 new leaf buffers). Their effect on the routed block is judged by the release
 run. The cause of the model's larger clock offset at SS (6.4 ps against 5.7 ps
 on the first signed-off layout) was not traced.
+
+The picture ``runs/release_candidate_layout.png`` was drawn from this build's GDS
+by ``flow/stages/route_picture.py``.
