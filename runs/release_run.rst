@@ -52,5 +52,30 @@ in a real build::
    ECO: after repair, setup 56.5 ps (TNS 0.0), hold 11.1 ps (TNS 0.0)
    ECO: 37 cells added, 0 resized, 0 removed, 0 moved, 36 nets cleared
 
-The second build was stopped after routing to free its cores, since its routed
-database already equalled the first one's.
+The router's passes after the repair left 152, 71, 7 and 0 violations, and the
+stage ended with the slice columns in place::
+
+   ECO: 0 router violations after the ECO route
+
+The ECO route again left the ``clk`` port open, as in the stage's proof (run record
+ECO stage proof). A check of the port nets in ``11_eco.def`` found no wire inside
+the ``clk`` pin box, while ``10_route.def`` had one there and ``cfg_clk``,
+``rst_n`` and ``cfg_rst_n`` stayed connected::
+
+   clk: port M5 (988, 0, 1012, 240), 0 wire points inside -> OPEN
+   cfg_clk: port M5 (988, 81570, 1012, 81810), 1 wire points inside -> reaches
+
+Sign-off would fail its routing check on that open, so the run was stopped in the
+final stage and sign-off was not run. The second build had already been stopped
+after routing to free its cores, since its routed database equalled the first
+one's, so the final DEF was not compared.
+
+Next step
+---------
+
+The ``clk`` pin (x = 1.000 um) and ``rst_n`` (x = 2.000 um) stand off the M5 track
+grid, and no track crosses the ``clk`` pin. The router builds its stub in the route
+stage but drops it when it reroutes the clock trunks in an ECO, and reports no
+violation for it. Placing the four corner pins on M5 tracks in the floorplan, and
+having the ECO stage check that every port net still reaches its pin, must come
+before the next release run. Both need a full rebuild.

@@ -154,7 +154,7 @@ The records beside this file give the detail.
      - 0
    * - :doc:`release_run`, two builds side by side
      - 893d672 (far clock sinks on their own leaf buffers, 15 ps hold margin at global route)
-     - ECO stage, both builds equal through detailed routing
+     - ECO stage (28 slew misses repaired, 0 router violations, ``clk`` port left open), both builds equal through detailed routing
      - not measured
      - not measured
      - not measured

@@ -23,8 +23,9 @@ The last signed-off layout is commit 9ecee26 (RTL of commit 8056833), whose `mak
   at TT) and `rebuilt` because the committed views were older (run record Release candidate).
 - Commit 893d672 gives each register far from its clock leaf buffer a buffer of its own and raises the
   global-route hold margin. Two clean builds of it were equal at every stage through detailed routing. In the
-  first, the ECO stage found 28 slew violations on one net (325 ps against 320 ps) and began to repair them, and
-  the run had not reached sign-off when this status was written (run record Release run).
+  first, the ECO stage found 28 slew violations on one net (325 ps against 320 ps), repaired them and routed to
+  zero violations, but its route left the off-track `clk` port open, so sign-off was not run (run record Release
+  run).
 
 ## Targets and results
 
@@ -72,11 +73,11 @@ Open:
 
 | Item | Figure | Cause |
 | --- | --- | --- |
-| Sign-off of the closing commit | not run to the end | the release run of 893d672 was in its ECO stage when this status was written |
+| Sign-off of the closing commit | not run | the release run of 893d672 left the `clk` port open in its ECO route |
 | Clock-pin slew at TT | 63.0 ps against 60 ps at one register | registers placed far from their leaf buffer; fixed in 893d672, not yet signed off |
 | Hold guard band at FF | +2.6 ps against +5 ps | detailed routing took 7.4 ps from the global-route estimate; the margin there is 15 ps from 893d672 |
 | Liberty model check at SS | output hold up to 6.4 ps optimistic against a 6 ps tolerance | a clock offset of the model at SS, not traced (run record Liberty model check) |
-| ECO repair on a routed layout | `clk` port left open in its proof | the router reroutes untouched nets and no track crosses the off-track `clk` pin (run record ECO stage proof) |
+| ECO repair on a routed layout | `clk` port left open, in its proof and in the release run | the router reroutes the clock trunks and no track crosses the off-track `clk` pin; the corner pins must move onto M5 tracks (run records ECO stage proof and Release run) |
 | Memory timing and power | estimates | typical-only Liberty views, derated by 10% |
 | DRC | 36 of 153 windows | sign-off samples the deck |
 | `scan_out` after reset | 4 bits unknown in the four-state simulation | the chains end on pipeline registers without reset |
