@@ -451,9 +451,10 @@ requirement of the statement of work.
    * - Slew, capacitance and fanout
      - no violation
 
-The flow repairs setup to a margin of 12 ps and hold to 10 ps over its placement and global-route estimates,
-and fixes slews and loads to 20% inside their limits. The estimates read a few picoseconds better than the
-extracted layout on the long wires toward the coefficient macros, which the 12 ps margin covers.
+The flow repairs setup to a margin of 12 ps at every repair, hold to 10 ps over its placement estimates and to
+15 ps over its global-route estimate, and fixes slews and loads to 20% inside their limits. Detailed routing took
+up to 7.4 ps of hold from the global-route estimate, which the 15 ps margin covers. The ECO stage repairs only
+real misses, to margins of 15 ps for setup and 11 ps for hold over the extracted layout.
 
 Power
 -----
