@@ -200,6 +200,7 @@ if {$stage eq "placed"} {
 set pins {}
 set unplaced_pins {}
 set protruding {}
+set off_track {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} {
     continue
@@ -222,6 +223,21 @@ foreach bterm [$block getBTerms] {
       lappend protruding [$bterm getName]
     }
   }
+  # The router reaches a pin only from a track of its layer, across the layer's direction
+  foreach shape $boxes {
+    set layer [$shape getTechLayer]
+    set grid [$block findTrackGrid $layer]
+    if {[$layer getDirection] eq "VERTICAL"} {
+      set centre [expr {([$shape xMin] + [$shape xMax]) / 2}]
+      set tracks [expr {$grid eq "NULL" ? {} : [$grid getGridX]}]
+    } else {
+      set centre [expr {([$shape yMin] + [$shape yMax]) / 2}]
+      set tracks [expr {$grid eq "NULL" ? {} : [$grid getGridY]}]
+    }
+    if {$centre ni $tracks} {
+      lappend off_track [format "%s %s %.3f" [$bterm getName] [$layer getName] [microns $centre]]
+    }
+  }
   set box [lindex $boxes 0]
   if {[$box xMin] <= [$die xMin]} {
     set edge west
@@ -242,6 +258,7 @@ foreach bterm [$block getBTerms] {
 judge [expr {[llength $unplaced_pins] == 0}] "pins placed" [expr {[llength $unplaced_pins] ? "unplaced: [join [lrange $unplaced_pins 0 4] {, }]" : "all [dict size $pins] signal pins"}]
 set protruding [lsort -unique $protruding]
 judge [expr {[llength $protruding] == 0}] "pins inside die" [expr {[llength $protruding] ? "crossing the die edge: [join [lrange $protruding 0 4] {, }]" : "every pin shape"}]
+judge [expr {[llength $off_track] == 0}] "pins on tracks" [expr {[llength $off_track] ? "[llength $off_track] pin shapes off their layer's tracks: [join [lrange $off_track 0 4] {, }]" : "every pin shape centred on a track of its layer"}]
 
 # Check a group of pins for its edge and, where given, its span along that edge in um
 proc check_pins {label pattern edge {low ""} {high ""}} {

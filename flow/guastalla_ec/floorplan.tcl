@@ -153,13 +153,32 @@ proc pin_region {edge from to} {
 
 set pin_size {0.024 0.24}
 
-# Clock and reset at the southwest corner, configuration clock and reset at the north-west end.
+# The M5 track nearest to x um. The router reaches a pin only from a track: off the grid
+# (DRT-0421), the ECO route left the clk port without a wire.
+proc m5_track_x {x} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set grid [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
+  set target [expr {round($x * $dbu)}]
+  set best ""
+  foreach track [$grid getGridX] {
+    if {$best eq "" || abs($track - $target) < abs($best - $target)} {
+      set best $track
+    }
+  }
+  return [expr {double($best) / $dbu}]
+}
+
+# Clock and reset at the southwest corner, configuration clock and reset at the north-west end,
+# each on the M5 track nearest to 1 or 2 um.
 # place_pin centres a pin on its location, so each stands half its length inside the edge.
 set pin_inset [expr {[lindex $pin_size 1] / 2}]
-place_pin -pin_name clk -layer M5 -location [list 1.0 $pin_inset] -pin_size $pin_size
-place_pin -pin_name rst_n -layer M5 -location [list 2.0 $pin_inset] -pin_size $pin_size
-place_pin -pin_name cfg_clk -layer M5 -location [list 1.0 [expr {$die_height - $pin_inset}]] -pin_size $pin_size
-place_pin -pin_name cfg_rst_n -layer M5 -location [list 2.0 [expr {$die_height - $pin_inset}]] -pin_size $pin_size
+set clock_x [m5_track_x 1.0]
+set reset_x [m5_track_x 2.0]
+place_pin -pin_name clk -layer M5 -location [list $clock_x $pin_inset] -pin_size $pin_size
+place_pin -pin_name rst_n -layer M5 -location [list $reset_x $pin_inset] -pin_size $pin_size
+place_pin -pin_name cfg_clk -layer M5 -location [list $clock_x [expr {$die_height - $pin_inset}]] -pin_size $pin_size
+place_pin -pin_name cfg_rst_n -layer M5 -location [list $reset_x [expr {$die_height - $pin_inset}]] -pin_size $pin_size
 
 set middle [expr {$die_height / 2}]
 set echo_top [expr {$echo_y + $history_height}]

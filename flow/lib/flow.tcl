@@ -189,3 +189,60 @@ proc flow_write {stage} {
   write_db $flow_out/$stage.odb.tmp
   file rename -force $flow_out/$stage.odb.tmp $flow_out/$stage.odb
 }
+
+# Ports whose net has a routed wire but no wire shape on a pin shape of the port. The router
+# can leave a port unconnected without a violation when the pin is off its tracks (DRT-0421),
+# as the ECO route once left clk. Each entry names the port and its pin layer.
+proc flow_open_ports {} {
+  set block [ord::get_db_block]
+  set open {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    set pins {}
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend pins [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+    set reached 0
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      set paths [odb::dbWirePathItr]
+      set path [odb::dbWirePath]
+      set path_shape [odb::dbWirePathShape]
+      $paths begin $wire
+      while {!$reached && [$paths getNextPath $path]} {
+        while {!$reached && [$paths getNextShape $path_shape]} {
+          set shape [$path_shape cget -shape]
+          if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} {
+              set via [$shape getVia]
+            }
+            set layers [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]
+          } else {
+            set layers [list [[$shape getTechLayer] getName]]
+          }
+          foreach pin $pins {
+            lassign $pin layer x0 y0 x1 y1
+            if {$layer in $layers && [$shape xMin] <= $x1 && [$shape xMax] >= $x0 &&
+                [$shape yMin] <= $y1 && [$shape yMax] >= $y0} {
+              set reached 1
+              break
+            }
+          }
+        }
+      }
+    }
+    if {!$reached} {
+      lappend open "[$bterm getName] ([join [lsort -unique [lmap pin $pins {lindex $pin 0}]] /])"
+    }
+  }
+  return $open
+}

@@ -251,6 +251,10 @@ if {$reroute} {
 if {![slice_check]} {
   flow_fail "slice columns moved"
 }
+set open_ports [flow_open_ports]
+if {[llength $open_ports] > 0} {
+  flow_fail "[llength $open_ports] ports have no wire on their pin: [join [lrange $open_ports 0 9] {, }]"
+}
 flow_write 11_eco
 write_def $flow_out/11_eco.def
 

@@ -32,6 +32,10 @@ if {$antenna_nets > 0} {
 if {![slice_check]} {
   flow_fail "slice columns moved"
 }
+set open_ports [flow_open_ports]
+if {[llength $open_ports] > 0} {
+  flow_fail "[llength $open_ports] ports have no wire on their pin: [join [lrange $open_ports 0 9] {, }]"
+}
 
 # Write the database and DEF before any extraction, which drops the router's patches
 flow_write 10_route

@@ -27,4 +27,8 @@ set y [expr {([$die yMax] - 120) / double([$block getDbUnitsPerMicron])}]
 place_pin -pin_name clk -layer M5 -location [list $x $y] -pin_size {0.024 0.24}
 puts "bad floorplan: clk moved to the north edge at $x um"
 
+# Move rst_n off the M5 tracks, to x = 2.000 um where it once stood
+place_pin -pin_name rst_n -layer M5 -location {2.0 0.12} -pin_size {0.024 0.24}
+puts "bad floorplan: rst_n moved off the M5 tracks to 2.000 um"
+
 write_db $::env(BAD_DATABASE)

@@ -29,7 +29,7 @@ set -e
 # Each damaged item must pass on the good copy and fail on the bad one
 passed=0
 failed=0
-for item in "macro orientation" "pins clk"; do
+for item in "macro orientation" "pins clk" "pins on tracks"; do
     if grep -q "^PASS  $item " "$work/good.log" && grep -q "^FAIL  $item " "$work/bad.log"; then
         echo "ok    $item: passes on the good copy, fails on the damaged one"
         passed=$((passed + 1))
