@@ -58,12 +58,12 @@
      - north
      - M5
      - 1
-     - 1.000
+     - 1.020
    * - ``cfg_rst_n``
      - north
      - M5
      - 1
-     - 2.000
+     - 1.980
    * - ``reg_ack``
      - north
      - M5
@@ -113,22 +113,22 @@
      - south
      - M5
      - 1
-     - 1.000
-   * - ``scan_in[7:0]``
-     - south
-     - M5
-     - 8
-     - 1.788 to 116.940
+     - 1.020
    * - ``rst_n``
      - south
      - M5
      - 1
-     - 2.000
+     - 1.980
+   * - ``scan_in[7:0]``
+     - south
+     - M5
+     - 8
+     - 2.076 to 117.996
    * - ``scan_out[7:0]``
      - south
      - M5
      - 8
-     - 30.588 to 158.172
+     - 30.588 to 159.612
    * - ``scan_en``
      - south
      - M5

@@ -15,7 +15,7 @@ MACRO guastalla_ec
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  0.988 81.57 1.012 81.81 ;
+        RECT  1.008 81.57 1.032 81.81 ;
     END
   END cfg_clk
   PIN cfg_rst_n
@@ -23,7 +23,7 @@ MACRO guastalla_ec
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  1.988 81.57 2.012 81.81 ;
+        RECT  1.968 81.57 1.992 81.81 ;
     END
   END cfg_rst_n
   PIN clk
@@ -31,7 +31,7 @@ MACRO guastalla_ec
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  0.988 0 1.012 0.24 ;
+        RECT  1.008 0 1.032 0.24 ;
     END
   END clk
   PIN out_i[0]
@@ -1207,7 +1207,7 @@ MACRO guastalla_ec
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  1.988 0 2.012 0.24 ;
+        RECT  1.968 0 1.992 0.24 ;
     END
   END rst_n
   PIN rx_i[0]
@@ -1423,7 +1423,7 @@ MACRO guastalla_ec
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  1.872 0 1.896 0.084 ;
+        RECT  2.064 0 2.088 0.084 ;
     END
   END scan_in[0]
   PIN scan_in[1]
@@ -1431,7 +1431,7 @@ MACRO guastalla_ec
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  32.832 0 32.856 0.084 ;
+        RECT  33.6 0 33.624 0.084 ;
     END
   END scan_in[1]
   PIN scan_in[2]
@@ -1455,7 +1455,7 @@ MACRO guastalla_ec
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  77.568 0 77.592 0.084 ;
+        RECT  78.672 0 78.696 0.084 ;
     END
   END scan_in[4]
   PIN scan_in[5]
@@ -1471,7 +1471,7 @@ MACRO guastalla_ec
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  116.928 0 116.952 0.084 ;
+        RECT  117.984 0 118.008 0.084 ;
     END
   END scan_in[6]
   PIN scan_in[7]
@@ -1479,7 +1479,7 @@ MACRO guastalla_ec
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  1.776 0 1.8 0.084 ;
+        RECT  2.592 0 2.616 0.084 ;
     END
   END scan_in[7]
   PIN scan_mode
@@ -1519,7 +1519,7 @@ MACRO guastalla_ec
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  75.504 0 75.528 0.084 ;
+        RECT  75.888 0 75.912 0.084 ;
     END
   END scan_out[3]
   PIN scan_out[4]
@@ -1535,7 +1535,7 @@ MACRO guastalla_ec
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  115.968 0 115.992 0.084 ;
+        RECT  115.344 0 115.368 0.084 ;
     END
   END scan_out[5]
   PIN scan_out[6]
@@ -1543,7 +1543,7 @@ MACRO guastalla_ec
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  158.16 0 158.184 0.084 ;
+        RECT  159.6 0 159.624 0.084 ;
     END
   END scan_out[6]
   PIN scan_out[7]
@@ -1551,7 +1551,7 @@ MACRO guastalla_ec
     USE SIGNAL ;
     PORT
       LAYER M5 ;
-        RECT  84.816 0 84.84 0.084 ;
+        RECT  84.624 0 84.648 0.084 ;
     END
   END scan_out[7]
   PIN VSS
