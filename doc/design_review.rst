@@ -174,7 +174,7 @@ chip team needs.
        unchanged cells are locked. A 20 ps miss was repaired and routed to zero violations, but the router left
        the off-track ``clk`` port open, so that proof failed sign-off on routing. The stage therefore repairs
        only real misses.
-     - run record ECO stage proof (open: the ``clk`` port stub)
+     - run record ECO stage proof (the open ``clk`` port is R24)
    * - R18
      - The carry-save compressor was written twice, as functions in the lane and in the update engine.
      - minor
@@ -193,8 +193,10 @@ chip team needs.
      - minor
      - The views are written by a session of one corner or mode each, with the block's derates and early
        models for hold, committed under ``views/`` and compared with every build. The model check passed on
-       the first signed-off layout and missed by up to 0.4 ps at SS on the release candidate.
-     - sign-off item rebuilt, run record Liberty model check (open: 6.4 ps against 6 ps at SS)
+       the first signed-off layout and on the release sign-off (within 5.78 ps), and missed by up to 0.4 ps at
+       SS on the release candidate.
+     - sign-off item rebuilt, run records Liberty model check and Release sign-off (open: the models' clock
+       offset of 4 to 6 ps at SS is not traced)
    * - R21
      - The floorplan derived the die from each new synthesis, so the outline could move after RTL freeze.
      - minor
@@ -214,3 +216,11 @@ chip team needs.
      - minor
      - The specification now states what the RTL and the model do, which no output depends on.
      - the testbench's port access check, which takes those accesses as unknown
+   * - R24
+     - ``clk`` and ``rst_n`` stood at x = 1.000 and 2.000 um, between M5 tracks, and so did ``cfg_clk`` and
+       ``cfg_rst_n``. The router reached them in the route stage, but the ECO route dropped the ``clk`` stub
+       without a violation (``DRT-0421``), and sign-off found the port open.
+     - serious
+     - The four pins stand on the nearest M5 track. The floorplan check holds every pin shape on a track of its
+       layer, and the route and ECO stages stop on a port whose net has no wire on its pin.
+     - the floorplan check's negative test, ``tests/flow/test_open_ports.sh`` (run record Release sign-off)

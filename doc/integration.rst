@@ -7,8 +7,9 @@ clock, time and test the block in your chip. The behaviour of the block is fixed
 specification, and the ports, the registers and the outcome of colliding requests are given in the Guastalla-EC
 interface description.
 
-Figures are taken from run record Release candidate unless a figure names another run. Timing of the Liberty
-models comes from run record Liberty model check, which was run on the same build.
+Figures are taken from run record Release sign-off unless a figure names another run. That run is the build of
+commit fdd1163, and its hand-off views are committed in commit 04a39b5. The Liberty model check was run as part of
+its sign-off.
 
 Hand-off views
 --------------
@@ -51,7 +52,7 @@ wrote it. The built views are not committed.
 Outline and pins
 ----------------
 
-The block is a rectangle of 161.46 x 81.81 um (13,209 um2, Release candidate). Its core is 159.30 x 79.65 um, set
+The block is a rectangle of 161.46 x 81.81 um (13,209 um2, Release sign-off). Its core is 159.30 x 79.65 um, set
 1.08 um inside every edge. Every signal pin sits on the outline. The sample streams are on M4 on the west and east
 edges, and the register port, the clocks, the resets and the scan ports are on M5 on the north and south edges.
 
@@ -81,9 +82,9 @@ requires.
 Clocks
 ------
 
-``clk`` enters on M5 at the southwest corner (1.0 um from the west end of the south edge) and ``cfg_clk`` on M5 at
-the west end of the north edge. The two clocks are asynchronous. Inside the block each clock has its own tree,
-with the memories' clock pins on the register tree.
+``clk`` enters on M5 at x = 1.020 um on the south edge and ``cfg_clk`` on M5 at x = 1.020 um on the north edge,
+each next to its reset at x = 1.980 um. The two clocks are asynchronous. Inside the block each clock has its own
+tree, with the memories' clock pins on the register tree.
 
 .. list-table::
    :header-rows: 1
@@ -93,25 +94,25 @@ with the memories' clock pins on the register tree.
      - Skew (ps)
      - Run
    * - ``clk``, SS
-     - 312.0
-     - 49.7
-     - Release candidate
+     - 293.9
+     - 72.3
+     - Release sign-off
    * - ``clk``, FF
-     - 194.6
-     - 40.1
-     - Release candidate
+     - 183.4
+     - 50.9
+     - Release sign-off
    * - ``cfg_clk``, SS
-     - 117.9
-     - 9.1
-     - Release candidate
+     - 126.2
+     - 13.7
+     - Release sign-off
    * - ``cfg_clk``, FF
-     - 70.1
-     - 6.8
-     - Release candidate
+     - 74.8
+     - 9.5
+     - Release sign-off
 
 The insertion delay above is the latest arrival at a register or memory clock pin, counted from the clock source
 with the assumed ``BUFx4_ASAP7_75t_L`` driver and with the 5% derate, as the project's own clock check reports it.
-The registers on the ports lie within 11.8 ps of the mean arrival of ``clk`` at SS. Sign-off gave the mean arrival
+The registers on the ports lie within 14.0 ps of the mean arrival of ``clk`` at SS. Sign-off gave the mean arrival
 at the registers at every corner, with the same driver and derate.
 
 .. list-table::
@@ -123,17 +124,18 @@ at the registers at every corner, with the same driver and derate.
      - Mean arrival at FF (ps)
      - Run
    * - ``clk``
-     - 260.7
-     - 194.1
-     - 157.1
-     - Release candidate
+     - 248.0
+     - 184.8
+     - 149.9
+     - Release sign-off
    * - ``cfg_clk``
-     - 105.7
-     - 78.3
-     - 62.8
-     - Release candidate
+     - 108.3
+     - 80.1
+     - 64.2
+     - Release sign-off
 
-The skew at TT was not measured, and the skew over all sinks of ``clk`` at sign-off was 47.0 ps at SS.
+The own clock check runs at SS and FF only. Over all register clock pins of ``clk``, sign-off gave a skew of
+67.1 ps at SS and 54.3 ps at TT.
 
 The Liberty models give the clock latency inside the block as ``min_clock_tree_path`` and
 ``max_clock_tree_path`` arcs on ``clk`` and ``cfg_clk``. These are the earliest and the latest nominal arrival
@@ -149,23 +151,23 @@ delay of the pin when you balance your clock tree.
      - ``clk`` budget reference, late and early (ps)
      - ``cfg_clk`` budget reference, late and early (ps)
    * - SS
-     - 211.6, 271.1
-     - 83.5, 96.7
-     - 281.0, 240.6
-     - 113.7, 97.3
+     - 176.9, 256.5
+     - 86.3, 104.1
+     - 267.2, 230.4
+     - 116.4, 99.6
    * - TT
-     - 159.4, 208.9
-     - 62.5, 72.6
-     - 208.8, 179.3
-     - 84.5, 72.5
+     - 134.2, 197.5
+     - 64.8, 78.4
+     - 198.0, 171.3
+     - 86.3, 74.0
    * - FF
-     - 129.7, 174.0
-     - 50.6, 59.3
-     - 168.6, 145.5
-     - 68.0, 58.6
+     - 110.3, 164.4
+     - 52.3, 63.7
+     - 159.5, 138.6
+     - 69.0, 59.6
 
-The model figures are the rise values of the arcs in the models of the release candidate, which are the committed
-models. The budget references come from run Liberty model check on the same build. The budget reference is the
+The model figures are the rise values of the arcs in the committed models, which are the models of the release
+build. The budget references come from the Liberty model check of the same sign-off. The budget reference is the
 clock arrival at the register nearest the mean arrival, which the port budgets of ``guastalla_ec_func.sdc`` count
 from. It includes the assumed driver and the 5% derate, which the model's figures leave out.
 
@@ -173,7 +175,7 @@ The port budgets below count from that reference, not from the pin. You meet the
 converter registers, which launch ``rx_*`` and ``ref_*`` and capture ``out_*``, are clocked at about the same
 time as the block's registers. In practice your clock tree treats the ``clk`` pin as a sink with the model's
 insertion delay, so that the clock reaches the pin earlier than your converter registers by that delay. If your
-converter registers are clocked when the clock reaches the pin instead, the inputs lose about 260 ps of hold
+converter registers are clocked when the clock reaches the pin instead, the inputs lose about 250 ps of hold
 margin at SS and the outputs lose as much setup margin. With the Liberty models in your timing run these offsets
 are timed for you, because the models' arcs are referred to the pins.
 
@@ -257,11 +259,10 @@ own derates (5% on cells and nets, 10% on the memories), and their clock-to-outp
 your own cell derate to them. The models describe the functional mode only.
 
 The models were timed against the extracted block at all three corners with these budgets, drivers and loads
-(run Liberty model check). The worst difference in any port slack is 6.4 ps at SS, 5.5 ps at TT and 4.4 ps at FF,
-and the check failed at SS, where the hold slack of the ``out_*`` ports and ``scan_out[6]`` reads 6.2 to 6.4 ps
-more through the models than in the block, against a tolerance of 6 ps. Through the models, setup at the inputs
-on ``clk`` reads up to 5.3 ps and hold at the outputs on ``clk`` up to 6.4 ps more slack than the block, so you
-should keep that margin on those paths.
+(Release sign-off, own Liberty model check). The worst difference in any port slack is 5.8 ps at SS, 4.7 ps at TT
+and 3.8 ps at FF, and all 376 port checks of each corner passed against a tolerance of 6 ps. Through the models,
+setup at the inputs on ``clk`` reads up to 5.8 ps and hold at the outputs on ``clk`` up to 5.6 ps more slack than
+the block, so you should keep that margin on those paths.
 
 Register port
 -------------
@@ -292,12 +293,12 @@ at every flop, and your pattern generator must count that. Chains 0 to 6 are clo
    * - 0
      - ``clk``
      - 731
-     - ``scan_in[0]``, 1.884
+     - ``scan_in[0]``, 2.076
      - ``scan_out[0]``, 30.588
    * - 1
      - ``clk``
      - 731
-     - ``scan_in[1]``, 32.844
+     - ``scan_in[1]``, 33.612
      - ``scan_out[1]``, 53.052
    * - 2
      - ``clk``
@@ -308,29 +309,29 @@ at every flop, and your pattern generator must count that. Chains 0 to 6 are clo
      - ``clk``
      - 732
      - ``scan_in[3]``, 62.892
-     - ``scan_out[3]``, 75.516
+     - ``scan_out[3]``, 75.900
    * - 4
      - ``clk``
      - 731
-     - ``scan_in[4]``, 77.580
+     - ``scan_in[4]``, 78.684
      - ``scan_out[4]``, 92.460
    * - 5
      - ``clk``
      - 731
      - ``scan_in[5]``, 92.556
-     - ``scan_out[5]``, 115.980
+     - ``scan_out[5]``, 115.356
    * - 6
      - ``clk``
      - 732
-     - ``scan_in[6]``, 116.940
-     - ``scan_out[6]``, 158.172
+     - ``scan_in[6]``, 117.996
+     - ``scan_out[6]``, 159.612
    * - 7
      - ``cfg_clk``
      - 210
-     - ``scan_in[7]``, 1.788
-     - ``scan_out[7]``, 84.828
+     - ``scan_in[7]``, 2.604
+     - ``scan_out[7]``, 84.636
 
-The chains hold 5,329 flops in all (Release candidate, own scan shift check, which shifted every chain without
+The chains hold 5,329 flops in all (Release sign-off, own scan shift check, which shifted every chain without
 loss). The port positions are pin centres in the committed abstract, from the west edge. Each port stands within
 0.1 um of the centre of the first or last flop of its chain.
 
@@ -354,7 +355,7 @@ With ``scan_mode`` at 1 the reset synchronizers pass ``rst_n`` and ``cfg_rst_n``
 controls the resets. Every clock gate is open while ``scan_en`` is 1.
 
 The four-state reset simulation of the final netlist leaves no control output unknown after reset, but
-``scan_out`` stays unknown (4 bits at the end of the run, Release candidate), because the last flops of the chains
+``scan_out`` stays unknown (5 bits at the end of the run, Release sign-off), because the last flops of the chains
 are pipeline registers without reset. You must mask ``scan_out`` until you have shifted each chain through once.
 
 Power
@@ -368,16 +369,16 @@ Power
      - Run
    * - Power in the workload run at TT
      - 43.8 mW, 35.4 mW of it in the memories
-     - Release candidate
+     - Release sign-off
    * - Memory power assumed for the IR drop
      - 1.5 mW each coefficient memory, 0.5 mW each history memory, 10 mW in all
      - specification
    * - Static IR drop
      - 1.68% (11.7 mV), limit 3% of the supply on each rail
-     - Release candidate
+     - Release sign-off
    * - Flops behind a clock gate
      - 3,972 of 5,329 (74.5%), behind 12 gates
-     - Release candidate, final database
+     - Release sign-off, final database
 
 The IR drop was computed with the supply fed over all the block's M8 straps. Your drop from the bumps to the
 straps comes on top of it.
@@ -393,6 +394,10 @@ What was not checked
 Paths through the memories and their power rest on their typical-only views, derated by 10% at every corner.
 Sign-off printed a note on each estimate or omission of its checks. ASAP7 has no antenna rules, so no antenna
 check was run.
+
+Sign-off of the release build failed only its rebuilt check, because the committed views it compared against were
+still those of the release candidate. The views were then committed from the release build in commit 04a39b5, and
+they are identical to that build's views.
 
 .. list-table::
    :header-rows: 1
@@ -428,12 +433,13 @@ check was run.
    * - IR drop
      - Static, with ideal supplies on the eight M8 straps of each net.
    * - DRC
-     - The deck ran on 36 of the 153 windows of the die, with the memories as black boxes. 21,507 markers lie in 16
+     - The deck ran on 36 of the 153 windows of the die, with the memories as black boxes. 21,621 markers lie in 16
        rules that stock blocks break too, and were not judged.
 
-The ECO stage found nothing to repair on the release candidate, so its repair branch did not run on that
-database. Two builds of commit a8279e6 at seven threads gave equal databases at every stage through detailed
-routing (run record Repeatable builds). The ECO, final and later stages of a rebuild were not compared.
+The ECO stage found nothing to repair on the release build (setup +36.9 ps, hold +7.7 ps, 0 router violations),
+so its repair branch did not run on that database. Two builds of commit a8279e6 at seven threads gave equal
+databases at every stage through detailed routing (run record Repeatable builds). The ECO, final and later stages
+of a rebuild were not compared.
 
 The Liberty models were checked in the functional mode only, and the parasitics of all three corners come from
 the one extraction.
@@ -461,4 +467,4 @@ column.
 
 To check the columns on the final DEF, you run ``make slice-check DESIGN=build/guastalla_ec/12_final.def``. It
 fails unless every scripted register stands in its column, in bit order, with its recorded master. On the
-final DEF of the release candidate it passed for 2,184 registers in 6 lanes (Release candidate).
+final DEF of the release build it passed for 2,184 registers in 6 lanes (Release sign-off).

@@ -309,6 +309,31 @@ their hold cut.
      - not timed
      - +0.07
 
+Release sign-off
+----------------
+
+On the build of run record Release sign-off (commit fdd1163) the check passed at
+every corner, with the same offset as before::
+
+   check_model: SS 376 port checks compared, 0 misses, worst difference +5.78 ps at scan_in[4] setup
+   check_model: TT 376 port checks compared, 0 misses, worst difference +4.70 ps at scan_in[4] setup
+   check_model: FF 376 port checks compared, 0 misses, worst difference +3.80 ps at scan_in[4] setup
+
+At SS every output on ``clk`` reads 4.5 to 4.7 ps less setup and 5.5 to 5.6 ps more
+hold through the models. One hold path of ``out_i[5]`` was timed by hand in both
+sessions at SS, from the final database, the SS SPEF and the view SDC on one side
+and the models in the check's wrapper on the other. Neither path has any clock
+reconvergence pessimism removal, and both count from the same reference arrival
+(230.4 ps). The difference lies in the clock-to-output part::
+
+   block:  27.5 ^ clk (in)   320.1 ps from clk to out_i[5]   347.6 data arrival   109.2 slack
+   model:  25.7 ^ clk (in)   327.4 ps through the early arc  353.1 data arrival   114.7 slack
+
+The block's port driver takes 1.8 ps longer into the extracted clock net than into
+the model's lumped pin, and the model's early arc is 7.3 ps longer than the
+block's own derated clock-to-output. Why the arc comes out longer was not traced,
+and the margin to the 6 ps tolerance is only 0.2 ps at SS.
+
 Models as OpenSTA writes them
 -----------------------------
 

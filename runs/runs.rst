@@ -163,3 +163,14 @@ The records beside this file give the detail.
      - +5.5 (flow extraction)
      - 0
      - not run
+   * - :doc:`release_signoff`, two builds side by side, extracted parasitics
+     - fdd1163 (corner pins on M5 tracks, open-port stop in the route and ECO stages)
+     - sign-off, only ``rebuilt`` failed (views out of date, then committed in 04a39b5), both builds equal through the final DEF
+     - 48,966 placed
+     - 6,585 standard cells
+     - 61.2%
+     - +36.9
+     - 0
+     - +7.7
+     - 0
+     - 0
