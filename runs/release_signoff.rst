@@ -31,6 +31,25 @@ files differ in 180 bytes, all of them in the creation and access times that
 KLayout writes into the library header and into each structure header. The
 comparison script does not read the GDS.
 
+Release 1.0
+-----------
+
+Commit 04a39b5 is fdd1163 with the views, the pin table and ``runs/signoff.csv``
+of the build above. Two builds of it were made side by side, each ``make
+signoff`` from a clean clone in an empty build folder at seven threads, and both
+passed every check and every own check::
+
+   PASS  rebuilt      9 of 9 items passed, 1 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS guastalla_ec: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+   signoff: every check passed
+   end Sun Dec 20 14:11:16 UTC 2026 rc 0 wall 6938 s
+
+The second build took 7,010 s. ``scripts/compare_builds.sh`` found the two builds
+equal at every stage through the final DEF and netlist, and equal to the builds of
+fdd1163. Sign-off's figures came out the same as those of the build of fdd1163,
+apart from the bench's simulation time. The commit is tagged ``v1.0``.
+
 Flow
 ----
 

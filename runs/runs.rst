@@ -174,3 +174,14 @@ The records beside this file give the detail.
      - +7.7
      - 0
      - 0
+   * - :doc:`release_signoff`, release 1.0, two clean builds side by side
+     - 04a39b5 (views and figures of the build of fdd1163), tagged ``v1.0``
+     - sign-off, SIGNOFF PASS with rebuilt and record in both, every own check passed, final DEF equal
+     - 48,966 placed
+     - 6,585 standard cells
+     - 61.2%
+     - +36.9
+     - 0
+     - +7.7
+     - 0
+     - 0

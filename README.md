@@ -6,45 +6,30 @@ adjacent one from the received upstream samples, with adaptive complex FIR filte
 leakage lanes of ten taps each, adapted by delayed LMS). It is hardened as one flat block in ASAP7 with a core
 clock of 1.1264 GHz, 11 cycles for each sample at 102.4 Msps, and a 50 MHz register port.
 
-![Placed layout](runs/layout_placed.png)
+![Routed layout](runs/release_layout.png)
 
-The picture shows the placed block of the first sign-off: the two history macros and the six coefficient macros
-in their staggered columns on the west, the bit-ordered slice columns of each lane in red, flops in blue and
-buffers in green. The routed layout of that run is in `runs/routed_layout.png`, and the routed layout of the
-release candidate (M2 to M7 with the M6 and M7 straps) in `runs/release_candidate_layout.png`.
-
-## Status
-
-The last signed-off layout is commit 9ecee26 (RTL of commit 8056833), whose `make signoff` gave `SIGNOFF PASS`
-(run record First sign-off). Release 1.0 is not yet made:
-
-- The release candidate (commit a8279e6 through routing, f53cd05 after it) carries every closure change and
-  passed 26 of the 28 sign-off checks. It failed `clocks` on one register's clock-pin slew (63.0 ps against 60 ps
-  at TT) and `rebuilt` because the committed views were older (run record Release candidate).
-- Commit 893d672 gives each register far from its clock leaf buffer a buffer of its own and raises the
-  global-route hold margin. Two clean builds of it were equal at every stage through detailed routing. In the
-  first, the ECO stage found 28 slew violations on one net (325 ps against 320 ps), repaired them and routed to
-  zero violations, but its route left the off-track `clk` port open, so sign-off was not run (run record Release
-  run).
+The picture shows the routed block of the release sign-off (M2 to M7 with the M6 and M7 straps). The two history
+macros and the six coefficient macros stand in their staggered columns on the west. The placed layout of the first
+sign-off, with the slice columns of each lane, is in `runs/layout_placed.png`.
 
 ## Targets and results
 
-Figures come from the sign-off run of the release candidate (run record Release candidate) unless the row names
-another run. That run is not signed off, for the reasons above.
+Figures come from the sign-off of release 1.0 (commit 04a39b5, run record Release sign-off) unless the row names
+another run. They equal those of the build of commit fdd1163, whose views and figures that commit carries.
 
 | Target | Limit | Result |
 | --- | --- | --- |
-| Core clock `clk` at SS | 887.784 ps (1.1264 GHz) | setup slack +15.7 ps, extracted, 5% OCV |
-| Hold at SS and FF, both modes | met | +2.6 ps at FF, +20.0 ps at SS |
-| Guard band (specification, Clocking and timing budget) | setup +9 ps, hold +5 ps | setup met, hold missed by 2.4 ps |
+| Core clock `clk` at SS | 887.784 ps (1.1264 GHz) | setup slack +36.9 ps, extracted, 5% OCV |
+| Hold at SS and FF, both modes | met | +7.7 ps at FF, +26.2 ps at SS |
+| Guard band (specification, Clocking and timing budget) | setup +9 ps, hold +5 ps | met |
 | Throughput (`bench_cycles_per_sample`) | at most 11 | 11 |
 | Latency (`bench_latency_cycles`) | at most 20 | 18 |
-| Placed cells | about 50,000 | 48,396 standard cells and 8 macros |
-| Utilization | 54% at the start | 53.7% at the floorplan, 60.8% routed |
+| Placed cells | about 50,000 | 48,966 standard cells and 8 macros |
+| Utilization | 54% at the start | 53.7% at the floorplan, 61.2% routed |
 | Outline (`die_area_um2`) | at most 13,210 um2, 2:1 | 161.46 x 81.81 um, 13,209 um2 |
-| Clock insertion | at most 350 ps | 312.0 ps at SS, 194.6 ps at FF (own clock check) |
-| Clock skew | within 80 ps | 49.7 ps at SS, 40.1 ps at FF (own clock check) |
-| Clock-pin slew at TT | at most 60 ps | 63.0 ps at one register (missed, fixed in 893d672) |
+| Clock insertion | at most 350 ps | 293.9 ps at SS, 183.4 ps at FF (own clock check) |
+| Clock skew | within 80 ps | 72.3 ps at SS, 50.9 ps at FF (own clock check) |
+| Clock-pin slew at TT | at most 60 ps | 26.5 ps |
 | Signal routing | M1 to M7 | nothing above M7, 0 router and 0 DRC violations |
 | Static IR drop | within 3% per rail | 1.68% |
 | Power, workload at TT | reported | 43.8 mW, 35.4 mW of it in the memories |
@@ -58,10 +43,11 @@ Timing and power through the memories are estimates, because their Liberty views
 
 Closed:
 
-- Repeatable builds: `optimize_mirroring` runs in a session of its own, and two clean builds of one commit give
-  equal databases at every stage through detailed routing, for a8279e6 and again for 893d672 (run record
-  Repeatable builds).
-- Setup margin: +15.7 ps at SS on the release candidate, against the guard band's +9 ps.
+- Repeatable builds: `optimize_mirroring` runs in a session of its own, and two clean builds of fdd1163 gave
+  equal databases at every stage through the final DEF and netlist (run record Release sign-off).
+- Guard band: setup +36.9 ps and hold +7.7 ps against +9 and +5 ps.
+- The clock-pin slew miss of the release candidate: each register far from its leaf buffer gets its own.
+- The corner pins stand on M5 tracks, and the route and ECO stages stop on a port left without a wire.
 - The ECO stage repairs a real miss without the resizer's crash (run record ECO stage proof).
 - Scan ports stand under their chains (run record Scan ports under their chains).
 - The outline is fixed since the freeze, and the floorplan stops if a netlist would need another.
@@ -73,27 +59,28 @@ Open:
 
 | Item | Figure | Cause |
 | --- | --- | --- |
-| Sign-off of the closing commit | not run | the release run of 893d672 left the `clk` port open in its ECO route |
-| Clock-pin slew at TT | 63.0 ps against 60 ps at one register | registers placed far from their leaf buffer; fixed in 893d672, not yet signed off |
-| Hold guard band at FF | +2.6 ps against +5 ps | detailed routing took 7.4 ps from the global-route estimate; the margin there is 15 ps from 893d672 |
-| Liberty model check at SS | output hold up to 6.4 ps optimistic against a 6 ps tolerance | a clock offset of the model at SS, not traced (run record Liberty model check) |
-| ECO repair on a routed layout | `clk` port left open, in its proof and in the release run | the router reroutes the clock trunks and no track crosses the off-track `clk` pin; the corner pins must move onto M5 tracks (run records ECO stage proof and Release run) |
+| ECO repair with the corner pins on tracks | not run through sign-off | the release build had nothing to repair, and the proof run predates the pin move (run record ECO stage proof) |
+| Liberty model check margin | worst difference 5.78 ps at SS against a 6 ps tolerance | a clock offset of 4 to 6 ps between models and block at SS, not traced (run record Liberty model check) |
+| Clock skew over registers at SS | 72.3 ps against 80 ps | the lane clock gates and far registers, not traced |
+| GDS repeatability | 180 bytes differ between two builds | KLayout writes the time into the GDS headers |
 | Memory timing and power | estimates | typical-only Liberty views, derated by 10% |
 | DRC | 36 of 153 windows | sign-off samples the deck |
-| `scan_out` after reset | 4 bits unknown in the four-state simulation | the chains end on pipeline registers without reset |
+| `scan_out` after reset | 5 bits unknown in the four-state simulation | the chains end on pipeline registers without reset |
 
 ## Release 1.0
 
-Release 1.0 will be the first commit whose `make signoff`, from a clean checkout in an empty build folder, gives
-`SIGNOFF PASS` with the record and rebuilt checks and passes every own check. To make that run:
+Release 1.0 is commit 04a39b5, tagged `v1.0`. It is the flow of commit fdd1163 with the views and the sign-off
+figures of its build. Two runs of its `make signoff`, each from a clean checkout in an empty build folder, gave
+`SIGNOFF PASS` with the rebuilt and record checks, passed every own check, and gave the same final DEF (6,938 s
+and 7,010 s of wall time, run record Release sign-off). To rebuild it:
 
-    git checkout COMMIT
+    git checkout v1.0
     ln -sfn /path/to/an/empty/folder build      # optional, build/ may be a plain folder
     make signoff
 
 `make signoff` runs every stage at seven threads (`NUM_THREADS`), the thread count at which two builds were shown
-to repeat, and took about 2 hours on 15 cores with a second build beside it. After a run that changes the
-figures or the views, `make signoff RECORD=1` writes `runs/signoff.csv` and `make views-commit` refreshes
+to repeat, and took about 2 hours on 15 cores with a second build beside it. After a run that changes
+the figures or the views, `make signoff RECORD=1` writes `runs/signoff.csv` and `make views-commit` refreshes
 `views/`, and both are committed before the confirming run.
 
 ## RTL freeze
@@ -117,11 +104,13 @@ or writing them with `RECORD=1`), and runs the project's own checks:
 | SLVT share | `scripts/check_slvt.py` | at most 25% of cells |
 | Scan shift through every chain | `scripts/scan_shift.py` | eight chains shift without loss |
 | Slice columns on the final DEF | `make slice-check` | every scripted register in its column, in bit order |
-| Floorplan and scan targets | `scripts/check_floorplan.sh` | utilization, halos, pin sides, macros, layers, chains and their ports |
+| Floorplan and scan targets | `scripts/check_floorplan.sh` | utilization, halos, pin sides and tracks, macros, layers, chains and their ports |
 | Liberty models against the block | `scripts/check_model.py` | every port slack within 6 ps of the block's |
 
 Two further scripts serve the release: `scripts/compare_builds.sh` compares two builds stage by stage by
-checksum, and `make worst-paths` lists the worst endpoints by class on sign-off's parasitics.
+checksum, and `make worst-paths` lists the worst endpoints by class on sign-off's parasitics. The route and ECO
+stages stop on a port whose net has no wire on its pin, and `tests/flow/test_open_ports.sh` shows that check
+failing on a routed database whose `clk` wire was removed.
 
 An open item would stand in `signoff/pending` with its figure and cause; the list is empty.
 
