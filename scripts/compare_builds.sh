@@ -9,7 +9,7 @@ fi
 first=$1
 second=$2
 stages="1_synth.v 2_floorplan.odb 3_scan.odb 4_slice.odb 5_place.odb 6_repair.odb 7_stitch.odb 8_cts.odb
-9_grt.odb 10_route.odb 11_eco.odb 12_final.odb 12_final.def 12_final.v"
+9_grt.odb 10_route.odb 11_eco.odb 12_final.odb 12_final.def 12_final.v 12_final.gds"
 
 # Compare each stage's output by checksum, in flow order
 equal=0

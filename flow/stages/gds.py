@@ -60,8 +60,10 @@ via_instances = sum(1 for inst in stream_top.each_inst() if inst.cell.name in le
 if via_instances == 0:
     fail(f"the stream holds none of the {len(lef_vias)} routing vias of {technology_lef}")
 
+# Write no creation times, so that two builds give the same stream
 save_options = pya.SaveLayoutOptions()
 save_options.format = "GDS2"
+save_options.gds2_write_timestamps = False
 stream.write(out, save_options)
 instances = stream_top.child_instances()
 print(f"GDS: wrote {out}, {instances} instances ({via_instances} vias), empty cells {' '.join(sorted(empty))}")

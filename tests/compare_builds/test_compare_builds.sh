@@ -11,7 +11,7 @@ failed=0
 
 # Make two equal builds of small stand-in files
 for stage in 1_synth.v 2_floorplan.odb 3_scan.odb 4_slice.odb 5_place.odb 6_repair.odb 7_stitch.odb 8_cts.odb \
-    9_grt.odb 10_route.odb 11_eco.odb 12_final.odb 12_final.def 12_final.v; do
+    9_grt.odb 10_route.odb 11_eco.odb 12_final.odb 12_final.def 12_final.v 12_final.gds; do
     echo "$stage contents" > "$work/first/$stage"
     cp "$work/first/$stage" "$work/second/$stage"
 done
