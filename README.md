@@ -62,7 +62,7 @@ Open:
 | ECO repair with the corner pins on tracks | not run through sign-off | the release build had nothing to repair, and the proof run predates the pin move (run record ECO stage proof) |
 | Liberty model check margin | worst difference 5.78 ps at SS against a 6 ps tolerance | a clock offset of 4 to 6 ps between models and block at SS, not traced (run record Liberty model check) |
 | Clock skew over registers at SS | 72.3 ps against 80 ps | the lane clock gates and far registers, not traced |
-| GDS repeatability | 180 bytes differ between two builds | KLayout writes the time into the GDS headers |
+| GDS repeatability | 180 bytes differ between two builds of v1.0 | KLayout wrote the time into the GDS headers. The flow after v1.0 writes none, and the release DEF streamed twice gave equal GDS files, but no full build has run with it |
 | Memory timing and power | estimates | typical-only Liberty views, derated by 10% |
 | DRC | 36 of 153 windows | sign-off samples the deck |
 | `scan_out` after reset | 5 bits unknown in the four-state simulation | the chains end on pipeline registers without reset |
