@@ -174,7 +174,8 @@ chip team needs.
        unchanged cells are locked. A 20 ps miss was repaired and routed to zero violations, but the router left
        the off-track ``clk`` port open, so that proof failed sign-off on routing. The stage therefore repairs
        only real misses.
-     - run record ECO stage proof (the open ``clk`` port is R24)
+     - run record ECO stage proof, passed sign-off's timing, placement and routing checks with the corner pins on
+       tracks (R24)
    * - R18
      - The carry-save compressor was written twice, as functions in the lane and in the update engine.
      - minor
@@ -223,4 +224,5 @@ chip team needs.
      - serious
      - The four pins stand on the nearest M5 track. The floorplan check holds every pin shape on a track of its
        layer, and the route and ECO stages stop on a port whose net has no wire on its pin.
-     - the floorplan check's negative test, ``tests/flow/test_open_ports.sh`` (run record Release sign-off)
+     - the floorplan check's negative test, ``tests/flow/test_open_ports.sh``, run records Release sign-off and ECO
+       stage proof

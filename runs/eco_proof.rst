@@ -179,6 +179,60 @@ stage did. That change is not committed. The run printed::
 and the router's first pass left 294 violations. The run had not ended when this
 record was written, so whether ``clk`` then reaches its port is not known.
 
+Proof with the corner pins on tracks
+------------------------------------
+
+The proof was made again on a copy of the routed database of run record Release
+sign-off (commit fdd1163, with ``clk``, ``rst_n``, ``cfg_clk`` and ``cfg_rst_n`` on
+M5 tracks and the open-port stop in the stage). The scratch SDC shortened the
+``clk`` period by 45 ps to 842.784 ps, since the routed block had +36.9 ps. The
+stage ran with ``NUM_THREADS=4`` beside the two release builds, followed by the
+final stage and the GDS, in 4,220 s::
+
+   ECO: setup -8.1 ps (TNS -14.0), hold 7.7 ps (TNS 0.0), 0 router violations
+   ECO: repairing setup -8.1 ps
+   ECO: after repair, setup 16.1 ps (TNS 0.0), hold 11.3 ps (TNS 0.0)
+   ECO: 13 cells added, 4 resized, 0 removed, 0 moved, 23 nets cleared
+   ECO: 0 router violations after the ECO route
+   Slice check: PASS, 2184 registers in 6 lanes
+
+The router's passes left 132, 57 and 0 violations. No port was left without a wire
+on its pin, so the stage passed its open-port stop. Sign-off then judged the result
+with the project's own constraints::
+
+   signoff run signoff/guastalla_ec.toml --only timing,placement,routing -j 4 --out build/signoff/eco_proof
+
+   PASS  routing      6 of 6 items passed, 431 s
+   SIGNOFF PARTIAL guastalla_ec (not signed off): 10 passed; not run: lock, design, ...
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (sign-off, ``clk`` at 887.784 ps)
+     - Routed database
+     - After the ECO
+   * - Setup slack, SS, ``func``
+     - +36.9 ps
+     - +51.8 ps
+   * - Hold slack, FF / SS
+     - +7.7 / +26.2 ps
+     - +10.9 / +25.9 ps
+   * - Placed cells
+     - 48,966
+     - 48,979
+   * - Signal nets open
+     - 0
+     - 0 of 48,955
+   * - Router and rule violations
+     - 0
+     - 0
+
+The extracted timing after the ECO route was not measured against the scratch SDC.
+Counting the 45 ps back from sign-off's +51.8 ps gives about +6.8 ps against the
+stage's estimate of +16.1 ps, so the route may have taken more than the 0.6 ps that
+the first proof measured. The proof's database is not the release, which keeps the
+routed database unchanged.
+
 Margins
 -------
 
@@ -216,9 +270,10 @@ hold before routing, the same in both runs that were started with them.
 Not checked
 -----------
 
-* The proof does not pass sign-off, because of the open ``clk`` net.
-* The committed margins (15 ps and 11 ps) have not been through a finished routed
-  run and sign-off.
+* The first proof did not pass sign-off, because of the open ``clk`` net. The proof
+  with the corner pins on tracks passed the timing, placement and routing checks
+  with the committed margins (15 ps and 11 ps), but its extracted timing against
+  the scratch SDC was not measured.
 * Repeatability of the repair branch (the same output database for the same
   inputs and thread count) is not shown. Two runs with the same margins repaired
   alike, but neither was compared after routing. The unchanged path wrote its

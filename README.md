@@ -48,7 +48,9 @@ Closed:
 - Guard band: setup +36.9 ps and hold +7.7 ps against +9 and +5 ps.
 - The clock-pin slew miss of the release candidate: each register far from its leaf buffer gets its own.
 - The corner pins stand on M5 tracks, and the route and ECO stages stop on a port left without a wire.
-- The ECO stage repairs a real miss without the resizer's crash (run record ECO stage proof).
+- The ECO stage repairs a real miss: on the release build timed 45 ps short it added 13 cells, routed to zero
+  violations with every port connected, and passed sign-off's timing, placement and routing checks (run record ECO
+  stage proof).
 - Scan ports stand under their chains (run record Scan ports under their chains).
 - The outline is fixed since the freeze, and the floorplan stops if a netlist would need another.
 - The carry-save compressor is one module, proven equivalent to the frozen RTL (run record Compressor module).
@@ -59,7 +61,6 @@ Open:
 
 | Item | Figure | Cause |
 | --- | --- | --- |
-| ECO repair with the corner pins on tracks | not run through sign-off | the release build had nothing to repair, and the proof run predates the pin move (run record ECO stage proof) |
 | Liberty model check margin | worst difference 5.78 ps at SS against a 6 ps tolerance | a clock offset of 4 to 6 ps between models and block at SS, not traced (run record Liberty model check) |
 | Clock skew over registers at SS | 72.3 ps against 80 ps | the lane clock gates and far registers, not traced |
 | GDS repeatability | 180 bytes differ between two builds of v1.0 | KLayout wrote the time into the GDS headers. The flow after v1.0 writes none, and the release DEF streamed twice gave equal GDS files, but no full build has run with it |
