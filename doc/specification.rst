@@ -533,3 +533,10 @@ beside a synchronizer's first stage. Chain 7 stays on ``cfg_clk`` alone. A cone 
 a buffer beside the driver. The ECO repairs hold to 11 ps over the release 1.0 extraction and the placement
 estimates of the changed nets, and it stops if setup falls below 15 ps. After the route it times the ECO over its
 own extraction and stops below the guard band of release 1.0 (setup +9 ps, hold +5 ps).
+
+The ECO's detailed route keeps its wires off the tracks beside the clock wires, so that the clock nets keep release
+1.0's loads and the tree its insertion delays and skew. Before the route, the stage lays keep-outs on every track
+of M3 to M7 that runs within two pitches of a release 1.0 clock wire and that no release 1.0 shape comes near
+(``scripts/clock_keepouts.py``). A clock net with a non-default rule gets none nearer than its own spacing, and the
+keep-outs stop 2 um short of a macro on the layers that its pins and obstructions use. They are the shapes of one
+special net at the layer's wire width, made for the detailed route and removed after it.

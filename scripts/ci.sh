@@ -53,6 +53,9 @@ step floorplan_check_negative tests/floorplan/test_check_floorplan.sh "$build/2_
 step chains_check scripts/check_floorplan.sh "$build/7_stitch.odb" placed chains
 step scan_ports_negative tests/floorplan/test_check_scan_ports.sh "$build/7_stitch.odb"
 
+# Keep-outs beside the clock wires for the ECO route, on a small DEF and on one without a clock
+step clock_keepouts tests/clock_keepouts/test_clock_keepouts.sh
+
 # See the build comparison fail on a changed stage
 step compare_builds_negative tests/compare_builds/test_compare_builds.sh
 

@@ -63,3 +63,11 @@ set eco_leaf_new_sinks 6
 # extraction of the routed layout
 set eco_guard_setup 9
 set eco_guard_hold 5
+
+# Routing keep-outs beside the clock wires during the ECO route (scripts/clock_keepouts.py):
+# the layers, how many pitches away from a clock wire, and the distance (um) from a macro
+# within which a keep-out on one of the macro's layers is cut. The clock nets are routed on
+# M4 to M7 and reach their pins through M3 and M2; M2 is left to pin access.
+set eco_keepout_layers {M3 M4 M5 M6 M7}
+set eco_keepout_pitches 2
+set eco_keepout_macro_halo 2.0

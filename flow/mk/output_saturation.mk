@@ -56,9 +56,10 @@ $(ECO_BUILD)/eco_cones.tcl: $(ECO_BUILD)/cones.md5
 # session so that the incremental route follows every change
 eco-stage: $(ECO_BUILD)/11_eco.odb
 
-$(ECO_BUILD)/eco.md5: $(ECO_BUILD)/eco_cones.tcl $(BUILD)/12_final.odb $(VIEWS)/$(BLOCK).lef FORCE
-	$(call stamp,eco,$(ECO_BUILD)/eco_cones.tcl $(BUILD)/12_final.odb $(BUILD)/scan_chains.txt $(VIEWS)/$(BLOCK)_TT.spef \
-	  flow/stages/eco_function.tcl scripts/spef_drop_nets.py flow/$(BLOCK)/eco.tcl flow/lib/slice.tcl $(ECO_SETTINGS) \
+$(ECO_BUILD)/eco.md5: $(ECO_BUILD)/eco_cones.tcl $(BUILD)/12_final.odb $(BUILD)/12_final.def $(VIEWS)/$(BLOCK).lef FORCE
+	$(call stamp,eco,$(ECO_BUILD)/eco_cones.tcl $(BUILD)/12_final.odb $(BUILD)/12_final.def $(BUILD)/scan_chains.txt \
+	  $(VIEWS)/$(BLOCK)_TT.spef flow/stages/eco_function.tcl scripts/spef_drop_nets.py scripts/clock_keepouts.py \
+	  flow/$(BLOCK)/eco.tcl flow/lib/slice.tcl $(ECO_SETTINGS) \
 	  $(LIBRARY) $(SDC))
 
 $(ECO_BUILD)/11_eco.odb: $(ECO_BUILD)/eco.md5

@@ -699,6 +699,113 @@ if {[llength $unguided] > 0} {
   flow_fail "[llength $unguided] nets have neither a wire nor a guide: [join [lrange $unguided 0 9] {, }]"
 }
 
+# Keep the ECO's wires off the free tracks beside the clock wires. Each new wire beside a
+# clock wire adds coupling capacitance to the clock net and delay to every register below it:
+# without the keep-outs, the lane 1 branch net above the latest register gained 2.92 fF and
+# the skew over registers at SS rose from 72.3 to 75.9 ps. The keep-outs take only tracks
+# that release 1.0 leaves free, and stand clear of the macros' pins and obstructions. They
+# are the shapes of one special net of their own, at the layer's wire width, because the
+# router takes a routing obstruction for a wide shape and would keep every wire on the next
+# track away from it as well, release 1.0's too. The net is made only for the detailed
+# route, since the placement check counts every cell under its shapes as blocked, and it is
+# removed once the route is done.
+puts [exec $::env(PYTHON) scripts/clock_keepouts.py $start_build/12_final.def $flow_out/eco_clock_keepouts.tcl \
+  --layers [join $eco_keepout_layers ,] --pitches $eco_keepout_pitches]
+source $flow_out/eco_clock_keepouts.tcl
+set tech [$db getTech]
+
+# Each macro's box with the halo, on every layer that its pins or obstructions use. A
+# keep-out on such a layer is cut where it crosses the box; on the layers above, where
+# the macro has nothing, it runs on over it.
+set macro_boxes {}
+set halo [expr {round($eco_keepout_macro_halo * [$block getDbUnitsPerMicron])}]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock]} {
+    continue
+  }
+  set macro_layers {}
+  foreach obstruction [$master getObstructions] {
+    dict set macro_layers [[$obstruction getTechLayer] getName] 1
+  }
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach shape [$mpin getGeometry] {
+        if {[$shape getTechLayer] ne "NULL"} {
+          dict set macro_layers [[$shape getTechLayer] getName] 1
+        }
+      }
+    }
+  }
+  set box [$inst getBBox]
+  foreach layer_name [dict keys $macro_layers] {
+    dict lappend macro_boxes $layer_name [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  }
+}
+
+# Parts of a keep-out outside the given boxes, cut along its length
+proc keepout_pieces {rect boxes} {
+  set pieces [list $rect]
+  foreach box $boxes {
+    lassign $box bx1 by1 bx2 by2
+    set next {}
+    foreach piece $pieces {
+      lassign $piece x1 y1 x2 y2
+      if {$x1 >= $bx2 || $x2 <= $bx1 || $y1 >= $by2 || $y2 <= $by1} {
+        lappend next $piece
+      } elseif {$x2 - $x1 >= $y2 - $y1} {
+        if {$bx1 > $x1} {
+          lappend next [list $x1 $y1 $bx1 $y2]
+        }
+        if {$bx2 < $x2} {
+          lappend next [list $bx2 $y1 $x2 $y2]
+        }
+      } else {
+        if {$by1 > $y1} {
+          lappend next [list $x1 $y1 $x2 $by1]
+        }
+        if {$by2 < $y2} {
+          lappend next [list $x1 $by2 $x2 $y2]
+        }
+      }
+    }
+    set pieces $next
+  }
+  return $pieces
+}
+
+if {[$block findNet eco_clock_keepout] ne "NULL"} {
+  flow_fail "the start database already has a net eco_clock_keepout"
+}
+set keepout_net [odb::dbNet_create $block eco_clock_keepout]
+$keepout_net setSpecial
+set keepout_wire [odb::dbSWire_create $keepout_net ROUTED]
+set keepouts 0
+set keepouts_cut 0
+foreach keepout $eco_clock_keepouts {
+  set layer_name [lindex $keepout 0]
+  set layer [$tech findLayer $layer_name]
+  if {$layer eq "NULL"} {
+    flow_fail "keep-out on unknown layer $layer_name"
+  }
+  set boxes [expr {[dict exists $macro_boxes $layer_name] ? [dict get $macro_boxes $layer_name] : {}}]
+  set pieces [keepout_pieces [lrange $keepout 1 4] $boxes]
+  if {[llength $pieces] != 1 || [lindex $pieces 0] ne [lrange $keepout 1 4]} {
+    incr keepouts_cut
+  }
+  foreach piece $pieces {
+    lassign $piece x1 y1 x2 y2
+    # A piece shorter than two pitches is left out, as the keep-outs themselves are
+    if {max($x2 - $x1, $y2 - $y1) < 2 * [$layer getPitch]} {
+      continue
+    }
+    odb::dbSBox_create $keepout_wire $layer $x1 $y1 $x2 $y2 STRIPE
+    incr keepouts
+  }
+}
+puts "ECO: $keepouts routing keep-out shapes beside the clock wires, $keepouts_cut keep-outs cut at a macro"
+
 # Route the changed nets. The router can stop on a pin without access (DRT-1231), also on
 # nets that were not touched: the wires of every net on that pin's instance are then
 # destroyed and the route runs again.
@@ -728,6 +835,11 @@ while 1 {
 }
 set router_violations [drt::detailed_route_num_drvs]
 puts "ECO: $router_violations router violations after the ECO route"
+odb::dbNet_destroy $keepout_net
+if {[$block findNet eco_clock_keepout] ne "NULL"} {
+  flow_fail "the keep-out net is still in the database"
+}
+puts "ECO: keep-out net with $keepouts shapes removed"
 set antenna_nets [check_antennas -report_file $flow_out/11_antennas.rpt]
 if {$antenna_nets > 0} {
   flow_fail "$antenna_nets nets break the antenna rules after the ECO route"
