@@ -308,5 +308,10 @@ findings on release 1.0 that release 1.1 takes up, and R30 and R31 were found in
        signal nets run beside clock wires, and the lane 1 branch net above the latest register gained 2.92 fF
        of coupling.
      - minor
-     - Open. A fix would keep the ECO's wires a track away from clock nets in its route. It has not been tried.
-     - own clock check on the ECO database (run record Output saturation ECO, section Clock skew)
+     - Open. The ECO's detailed route now keeps off every free track within two pitches of a clock wire on M3 to
+       M7 (``scripts/clock_keepouts.py``). In the fifth ECO build the lane 1 branch net gains 0.02 fF of coupling
+       rather than 2.92 fF, and the skew is 73.7 ps: still 1.4 ps wide of release 1.0, with capacitance that
+       the extraction does not give as coupling, most likely from wires crossing the clock wires on the next
+       layers (not traced wire by wire). That build is not yet signed off from a clean checkout.
+     - own clock check on the ECO database (run record Output saturation ECO, sections Clock skew and Clock
+       keep-outs); ``tests/clock_keepouts/test_clock_keepouts.sh`` for the keep-out script

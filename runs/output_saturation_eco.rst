@@ -8,7 +8,9 @@ The patches are those of commit 2902e1c in both. The first build used ``flow/sta
 6b9a27f, less its check for nets without a guide, which was added while that run went on, and missed setup. The
 second build used the stage and ECO settings of commit 564309f, which buffer the new loads of a tight cone input
 and spread the new flops over three leaf buffers (section Second build). Its views and figures are the ones
-committed (commit ec8505b). The clean-checkout run of the release is in section Release run.
+committed at the release (commit ec8505b). The clean-checkout run of the release is in section Release run. Three
+later builds with keep-outs beside the clock wires are in section Clock keep-outs; the views and figures now
+committed come from the fifth of them.
 
 Patched netlist and cones
 -------------------------
@@ -385,10 +387,135 @@ The own clock check on release 1.1 gives 298.7 ps of ``clk`` insertion and 75.9 
 ``gen_lane[1].u_lane.write_data_q[0]``, and the Liberty model check finds no port more than 0.01 ps from the
 block at SS, TT or FF (376 port checks at each).
 
+Clock keep-outs
+---------------
+
+After the release run, the ECO stage was given keep-outs beside the clock wires for its detailed route
+(``scripts/clock_keepouts.py`` and ``flow/stages/eco_function.tcl`` of commit 6d49fda; specification,
+section Release 1.1 ECO). The fifth build ran that stage; its ECO settings differed from those of 6d49fda in one
+comment line only. Three more builds ran from the same release 1.0 database and patched netlist, at seven
+threads, each up to the GDS and views in a folder of its own. The ECO's settings and patch were those of the second
+build.
+
+The script reads release 1.0's routed DEF and lists, on M3 to M7, every stretch of track within two pitches of a
+clock wire (a net with ``USE CLOCK``, 647 nets) that no release 1.0 wire, via or supply shape comes within a
+spacing of, ending two pitches short of any shape on its own track. Tracks that release 1.0 already uses beside a
+clock wire are left to the nets that the ECO reroutes. On release 1.0's DEF the list holds 18,749 keep-outs over
+15,042 um of track, beside 8,417 um of clock wire. Release 1.0's own wiring overlaps none of them; the second
+build's overlaps 818 um of them, the fourth build's 218 um and the fifth build's 28 um (on M3 and M4 near the
+macros, where keep-outs are cut).
+
+- **Third build, routing obstructions.** The keep-outs were ``dbObstruction`` shapes, made before the
+  incremental route. A first start was stopped after four minutes, because its script missed the 97 clock nets
+  whose ``USE CLOCK`` stands on the net's first DEF line, among them the root and branch nets of each tree; the
+  script now reads them, and ``tests/clock_keepouts/test_clock_keepouts.sh`` has a net of that form. The build
+  itself, with 18,816 keep-outs, was stopped in its third pass: the router takes an obstruction for a wide shape
+  and keeps every wire 72 nm from it on M4, so the first passes stood at 5,015 and 1,187 violations (624 of them
+  metal spacing on M4), against 4,345 and 332 in the second build.
+- **Fourth build, a keep-out net.** The keep-outs became the shapes of one special net, ``eco_clock_keepout``, at
+  the layer's wire width, made just before the detailed route and destroyed after it. A clock net with a
+  non-default rule (``CTS_NDR_0``, twice the spacing) got none one pitch away, where the rule already keeps wires
+  off. Made before the placement, the net failed the placement check (``DPL-0010``, 4,248 cells under its shapes
+  counted as blocked), so it is made after the last legalization. The route passed 4,371, 393, 324, 31 and 0
+  violations, in 60 minutes for the whole stage. Any keep-out that crossed a macro's box and 2 um of halo was left
+  out, on every layer: 747 of 18,749, among them the M6 stretches beside the lane 1 branch net over the west
+  macros, where the ECO's nets again ran beside it.
+- **Fifth build, keep-outs cut at macros.** A keep-out is now cut at a macro only on the layers that the macro's
+  pins and obstructions use (M1 to M4 for both memory masters), and kept on either side of the cut. 18,498 keep-out
+  shapes were laid, 337 keep-outs cut. The route passed 4,402, 419, 335, 38 and 0 violations, and the stage took
+  70 minutes, beside a sign-off run of the fourth build at four threads.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Second build
+     - Fourth build
+     - Fifth build
+   * - Clock skew at SS, own clock check (ps)
+     - 72.3
+     - 75.9
+     - 74.5
+     - 73.7
+   * - ``clk`` insertion at SS, own clock check (ps)
+     - 293.9
+     - 298.7
+     - 297.5
+     - 295.6
+   * - Clock skew, sign-off's figure (ps)
+     - 67.1
+     - 70.6
+     - 69.2
+     - 68.4
+   * - Setup at SS (ps)
+     - +36.9
+     - +33.2
+     - +31.6
+     - +31.5
+   * - Hold at FF, at SS (ps)
+     - +7.7, +26.2
+     - +9.3, +26.5
+     - +9.7, +25.9
+     - +9.1, +25.9
+   * - Nets rerouted
+     -
+     - 3,022
+     - 3,099
+     - 3,110
+   * - Clock-pin slew (ps)
+     - 26.5
+     - 28.4
+     - 28.6
+     - 28.6
+   * - Wire length (um)
+     - 280,775
+     - 292,584
+     - 292,703
+     - 292,710
+
+Cells added, removed, resized and moved are 1,283, 773, 0 and 0 in all three ECO builds. Over the fifth build's
+extraction, ``scripts/spef_cap_change.py`` on the TT parasitics of the hand-off views gives the clock nets 5.34 fF
+more than release 1.0, against 14.18 fF in the second build; the three leaf nets that took the new flops hold
+10.8 fF of it. The lane 1 branch net above the latest register gained 0.32 fF, of which 0.02 fF is coupling,
+against 2.92 fF of coupling in the second build. The rest of the growth on the lane 1 path is capacitance that
+the extraction does not give as coupling: 0.30 fF on the branch net and 0.44 fF on
+``clknet_0_gen_lane[1].u_lane.pipeline_clk``, the root of lane 1's gated tree. It was not traced wire by wire.
+The likely source is the ECO's wires that cross these clock wires on the layers above and below, which the
+extraction counts as over-and-under context or as coupling under its threshold, which it grounds; the keep-outs
+cover only the clock wire's own layer. The latest register is still ``gen_lane[1].u_lane.write_data_q[0]``, now
+1.7 ps later than in release 1.0, and the skew is 1.4 ps wider than release 1.0's, so the skew rule of the plan
+is still not met.
+
+Sign-off of the fourth build, in full but with the views of the second build committed: ``SIGNOFF FAIL
+output_saturation: 30 passed; failed: rebuilt``, the one failure being the views that differ from the committed
+ones, with drc, lvs, frozen, slack, gatesim and record passing. The fifth build's views were committed, and its
+sign-off with ``--record`` wrote the figures of ``runs/signoff.csv``: ``SIGNOFF PASS output_saturation: 30 passed; not applicable: antenna, levels, faults, record``, rebuilt, frozen, drc, lvs, slack and gatesim (24 of 24) passing, in 1,720 s at seven threads. The project's own checks all
+passed on the fifth build: slice, SLVT, the reset simulation of the patched RTL and of the netlist, scan shift
+through the eight chains, the floorplan and chain check, the clock check and the Liberty model check. No clean
+checkout of the keep-out stage has been signed off; release 1.1 is still commit ec8505b.
+
+The fifth build's stage log, sign-off summary and own clock check::
+
+   ECO: 1283 cells added, 0 resized, 773 removed, 0 moved, 826 more nets cleared
+   ECO: 18498 routing keep-out shapes beside the clock wires, 337 keep-outs cut at a macro
+   ECO: 0 router violations after the ECO route
+   ECO: keep-out net with 18498 shapes removed
+   ECO timing: setup 31.5 ps, hold 9.1 ps over the extracted layout
+   PASS  frozen       7 of 7 items passed, 362 s
+   PASS  slack        36 of 36 items passed, 470 s
+   PASS  drc          3 of 3 items passed, 1625 s
+   PASS  gatesim      24 of 24 items passed, 1692 s
+   SIGNOFF PASS output_saturation: 30 passed; not applicable: antenna, levels, faults, record
+   PASS  ss  clk insertion 295.6 ps (limit 350) at gen_lane[1].u_lane.write_data_q[0]$_SDFFE_PP0P_/CLK
+   PASS  ss  clk skew 73.7 ps (limit 80) from gen_lane[0].u_lane.half_term_im_q[0]$_DFF_P_/CLK to gen_lane[1].u_lane.write_data_q[0]$_SDFFE_PP0P_/CLK
+
+
 Not checked
 -----------
 
-The skew is not held at release 1.0's figure (section Clock skew). Sign-off's mutants are drawn over the whole
+The skew is not held at release 1.0's figure: 75.9 ps in the release run against 72.3 ps (section Clock skew),
+and 73.7 ps in the fifth build with the clock keep-outs (section Clock keep-outs). Sign-off's mutants are drawn over the whole
 design, and only 2 of its 50 fell in the new logic; seven faults planted in the new logic are each caught by the
 patched bench (run record Release 1.1 bench). The memories' timing and power are estimates, and DRC samples windows of the die, as in
 release 1.0.

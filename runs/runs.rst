@@ -252,4 +252,25 @@ The records beside this file give the detail.
      - 0
      - +9.3
      - 0
+     - 0   * - :doc:`output_saturation_eco`, fourth build (clock keep-outs, macros left out), sign-off's parasitics
+     - the patches and settings of 564309f, the keep-out stage of the development tree
+     - ECO routed, 0 router violations; sign-off 30 passed, rebuilt failed on the views of the second build
+     - 49,476 placed, 1,283 added, 773 removed
+     - 6,627 standard cells
+     - 61.5%
+     - +31.6
+     - 0
+     - +9.7
+     - 0
+     - 0
+   * - :doc:`output_saturation_eco`, fifth build (clock keep-outs cut at macros), sign-off's parasitics
+     - 6d49fda
+     - ECO routed, 0 router violations; sign-off with ``--record`` SIGNOFF PASS (30 checks), every own check passed; skew 73.7 ps
+     - 49,476 placed, 1,283 added, 773 removed
+     - 6,627 standard cells
+     - 61.5%
+     - +31.5
+     - 0
+     - +9.1
+     - 0
      - 0

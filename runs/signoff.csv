@@ -21,11 +21,11 @@ output_saturation,core_area_um2,12688.2
 output_saturation,die_area_um2,13209
 output_saturation,excepted_endpoints,4920
 output_saturation,exceptions,16
-output_saturation,hold_slack_ns,0.009306
+output_saturation,hold_slack_ns,0.009129
 output_saturation,max_delays_ns,6.88778
 output_saturation,period_ns,0.887784
-output_saturation,power_mw,43.8588
-output_saturation,setup_slack_ns,0.033225
+output_saturation,power_mw,43.8512
+output_saturation,setup_slack_ns,0.031475
 output_saturation,synth_cells,44751
 output_saturation,timed_endpoints,22304
-output_saturation,wire_length_um,292584
+output_saturation,wire_length_um,292710

@@ -45,6 +45,12 @@ and for release 1.1, and every own check passed on both databases (see Releases)
 not met: the ECO must not widen the clock skew, and it widened it from 72.3 to 75.9 ps at SS, within the 80 ps
 limit (see Closed and open).
 
+Since the release, the ECO's detailed route keeps its wires off the free tracks beside the clock wires
+(`scripts/clock_keepouts.py`, specification, section Release 1.1 ECO). Its development build, the fifth ECO build,
+narrows the widening to 73.7 ps and passes every own check; its hand-off views and its figures in
+`runs/signoff.csv` are the ones now committed (run record Output saturation ECO, section Clock keep-outs). It is
+not yet signed off from a clean checkout, and the skew is still 1.4 ps wider than release 1.0's.
+
 ## Targets and results
 
 Release 1.0 is signed off (commit 04a39b5, run record Release sign-off). The release 1.1 column is the sign-off
@@ -97,7 +103,7 @@ Open:
 
 | Item | Figure | Cause and next step |
 | --- | --- | --- |
-| Clock skew of release 1.1 | 75.9 ps at SS against 72.3 ps in release 1.0, limit 80 ps | The ECO must not widen the skew, and it does, though it leaves the tree as it was. The cause is traced: the ECO's rerouted signal nets run beside clock wires, and their coupling capacitance slows the clock nets. The lane 1 branch net that feeds the latest register, `gen_lane[1].u_lane.write_data_q[0]`, gained 2.92 fF of coupling, which adds 4.6 ps at that register (run record Output saturation ECO, section Clock skew). A fix would keep the ECO's wires a track away from clock nets in its route. It has not been tried |
+| Clock skew of release 1.1 | 75.9 ps at SS in release 1.1 (ec8505b) and 73.7 ps in the fifth ECO build, against 72.3 ps in release 1.0, limit 80 ps | The ECO must not widen the skew, though it leaves the tree as it was. The cause is traced: the ECO's rerouted signal nets ran beside clock wires, and the lane 1 branch net above the latest register, `gen_lane[1].u_lane.write_data_q[0]`, gained 2.92 fF of coupling (run record Output saturation ECO, section Clock skew). The route now keeps off the free tracks within two pitches of a clock wire, and that net gains 0.02 fF of coupling in the fifth build. The remaining 1.4 ps comes with capacitance on the lane 1 clock nets that the extraction does not give as coupling, most likely from the ECO's wires crossing them on the next layers, which the keep-outs do not cover; it was not traced wire by wire (section Clock keep-outs). Next: keep the ECO's crossings off the latest registers' clock nets, then a clean `make signoff` of the release commit, about 3.5 h |
 | Mutants in the new logic | 2 of 50 drawn mutants fell in it | sign-off draws over the whole design; seven planted faults cover the rest (run record Release 1.1 bench) |
 | Shift timing in the own scripts | gated registers unclocked in `shift` | the kit's sequential Liberty keeps the clock gates' `when` condition, so OpenSTA stops `clk` at the gates with `scan_en` at 1; `make worst-paths` lists for `shift` are incomplete (run record Clock skew trace). Sign-off times `shift` in full |
 | Exception count of sign-off | 4,880 against 4,876 counted | sign-off counts 4 endpoints for each raw-reset exception in `func`, and the 2 extra pins were not identified |
@@ -113,6 +119,7 @@ Each release is named by its commit, so the steps work on a fresh clone without 
 | --- | --- | --- |
 | 1.0 | 04a39b5 | signed off, two clean runs of `make signoff` (run record Release sign-off), and two later clean builds of its flow equal through the GDS (run record Release 1.0 rebuild) |
 | 1.1 | ec8505b | signed off: one clean run of `make signoff`, `SIGNOFF PASS` for release 1.0 (30 checks) and release 1.1 (31 checks), every own check passed on both, 3 h 29 min (run record Output saturation ECO, section Release run) |
+| 1.1 with clock keep-outs | 6d49fda | not released: development build only (fifth ECO build), own checks passed, sign-off with `--record` gave `SIGNOFF PASS output_saturation: 30 passed` (record written, not compared) (run record Output saturation ECO, section Clock keep-outs) |
 
 To rebuild and sign off release 1.1, with release 1.0 built and signed off first as its start:
 
@@ -178,7 +185,7 @@ The list is empty: release 1.1's setup miss, its one row, was fixed and the row 
 | `model/` | bit-exact reference model and the vector generator |
 | `tests/cases/` | vectors written by `model/cases.py` |
 | `eco/output_saturation/` | release 1.1 patches of the RTL, model, vector generator and bench, and the ECO's settings |
-| `tests/` (other folders) | negative tests of the project's own checks |
+| `tests/` (other folders) | negative tests of the project's own checks, and a test of the ECO's clock keep-outs |
 | `constraints/` | SDC for the modes `func` and `shift` |
 | `flow/` | Tcl flow library, stages, makefiles and the block's setup, floorplan, clock and ECO files |
 | `scripts/` | the project's own checks and reports |
@@ -202,7 +209,8 @@ The test command is
 It runs `signoff run signoff/guastalla_ec.toml --only lock,design,bench,coverage,mutants`, the release 1.1 patches
 with the comparison of their vectors against release 1.0 and `signoff run signoff/output_saturation.toml --only
 lock,design,bench`, the flow from synthesis through scan stitching, `signoff run --early` on the placed database, the floorplan and chain checks, and the
-negative tests of the floorplan, scan port and build comparison checks. Other targets:
+negative tests of the floorplan, scan port and build comparison checks, and the test of the ECO's clock
+keep-out script. Other targets:
 
 | Target | Does |
 | --- | --- |
