@@ -487,6 +487,15 @@ cover only the clock wire's own layer. The latest register is still ``gen_lane[1
 1.7 ps later than in release 1.0, and the skew is 1.4 ps wider than release 1.0's, so the skew rule of the plan
 is still not met.
 
+The own clock check's arrivals at SS, register by register against release 1.0's, show where the 1.4 ps come
+from. Every group of registers arrives later, by 0.25 ps on average (``u_history_echo``) to 2.37 ps
+(``u_reduction``, whose leaves took the new flops); lane 0's registers by 0.62 ps and lane 1's by 1.46 ps. The
+earliest register, ``gen_lane[0].u_lane.half_term_im_q[0]``, is 0.33 ps later and the eleven latest, all in lane
+1's ``write_data_q`` and ``captured_word_q``, 1.76 ps later. So the lane 1 path adds about 1.4 ps over the part that
+all registers share, which matches the 0.74 fF that the lane 1 root and branch nets gained outside coupling. The
+next step is to keep the ECO's crossings off those two nets too, on the layers above and below them, and to read
+the arrivals again before a clean run.
+
 Sign-off of the fourth build, in full but with the views of the second build committed: ``SIGNOFF FAIL
 output_saturation: 30 passed; failed: rebuilt``, the one failure being the views that differ from the committed
 ones, with drc, lvs, frozen, slack, gatesim and record passing. The fifth build's views were committed, and its
