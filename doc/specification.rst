@@ -539,4 +539,7 @@ The ECO's detailed route keeps its wires off the tracks beside the clock wires, 
 of M3 to M7 that runs within two pitches of a release 1.0 clock wire and that no release 1.0 shape comes near
 (``scripts/clock_keepouts.py``). A clock net with a non-default rule gets none nearer than its own spacing, and the
 keep-outs stop 2 um short of a macro on the layers that its pins and obstructions use. They are the shapes of one
-special net at the layer's wire width, made for the detailed route and removed after it.
+special net at the layer's wire width, made for the detailed route and removed after it. The clock nets of lane 1,
+from its clock gate down to the leaf of its latest registers, also get keep-outs over and under their wires on the
+layers above and below, cut two pitches clear of any release 1.0 shape, so that no new wire crosses them there
+(``eco_keepout_cross_nets`` in the ECO settings).

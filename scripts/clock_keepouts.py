@@ -212,12 +212,37 @@ def merge(intervals):
     return merged
 
 
+def along_preferred(layer, x1, y1, x2, y2):
+    """Track coordinate and span of a segment along its layer's preferred direction, or None."""
+    direction = LAYERS[layer][0]
+    if direction == "H" and y1 == y2 and x1 != x2:
+        return y1, min(x1, x2), max(x1, x2)
+    if direction == "V" and x1 == x2 and y1 != y2:
+        return x1, min(y1, y2), max(y1, y2)
+    return None
+
+
+def strips(direction, coordinate, width, span, cuts, min_length):
+    """Keep-outs of a wire's width along the coordinate, over the span less the cuts."""
+    boxes = []
+    for part_lo, part_hi in subtract(span, cuts):
+        if part_hi - part_lo < min_length:
+            continue
+        if direction == "H":
+            boxes.append((part_lo, coordinate - width // 2, part_hi, coordinate + width // 2))
+        else:
+            boxes.append((coordinate - width // 2, part_lo, coordinate + width // 2, part_hi))
+    return boxes
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.split("\n")[0])
     parser.add_argument("start_def")
     parser.add_argument("out_tcl")
     parser.add_argument("--layers", default="M3,M4,M5,M6,M7")
     parser.add_argument("--pitches", type=int, default=2)
+    parser.add_argument("--cross-nets", default="",
+                        help="clock nets, comma separated, whose wires also get keep-outs on the layers above and below")
     args = parser.parse_args()
     layers = args.layers.split(",")
     for layer in layers:
@@ -237,12 +262,10 @@ def main():
         # A clock net with a non-default rule keeps its own spacing: a keep-out nearer than
         # that would break the rule against the clock wire itself
         rule_space = rules[rule].get(layer, space) if rule is not None else space
-        if direction == "H" and y1 == y2 and x1 != x2:
-            coordinate, lo, hi = y1, min(x1, x2), max(x1, x2)
-        elif direction == "V" and x1 == x2 and y1 != y2:
-            coordinate, lo, hi = x1, min(y1, y2), max(y1, y2)
-        else:
+        segment = along_preferred(layer, x1, y1, x2, y2)
+        if segment is None:
             continue
+        coordinate, lo, hi = segment
         if not on_track(layer, coordinate, tracks):
             continue
         for step in range(1, args.pitches + 1):
@@ -288,15 +311,49 @@ def main():
         cuts = merge(cuts)
         edge_lo, edge_hi = (die[0], die[2]) if direction == "H" else (die[1], die[3])
         for lo, hi in merge(spans):
-            for part_lo, part_hi in subtract((max(lo, edge_lo), min(hi, edge_hi)), cuts):
-                if part_hi - part_lo < MIN_PITCHES * pitch:
-                    continue
-                if direction == "H":
-                    box = (part_lo, track - width // 2, part_hi, track + width // 2)
-                else:
-                    box = (track - width // 2, part_lo, track + width // 2, part_hi)
+            for box in strips(direction, track, width, (max(lo, edge_lo), min(hi, edge_hi)), cuts, MIN_PITCHES * pitch):
                 keepouts.append((layer,) + box)
-                total += part_hi - part_lo
+                total += max(box[2] - box[0], box[3] - box[1])
+
+    # Keep-outs over and under the wires of the named clock nets, on the next layers up and
+    # down, so that no new wire crosses them there. Each is a strip of the clock wire's
+    # footprint, cut two pitches clear of every shape of that layer that comes within a
+    # spacing of it, the crossing wires of the start database among them.
+    cross_nets = {name.replace("\\", "") for name in args.cross_nets.split(",") if name}
+    crossed = set()
+    crossing_total = 0
+    for net, rule, layer, x1, y1, x2, y2 in clock_segments:
+        name = net.replace("\\", "")
+        if name not in cross_nets or layer not in LAYERS:
+            continue
+        direction, width, _ = LAYERS[layer]
+        segment = along_preferred(layer, x1, y1, x2, y2)
+        if segment is None:
+            continue
+        coordinate, lo, hi = segment
+        crossed.add(name)
+        number = int(layer[1:])
+        for other in (f"M{number - 1}", f"M{number + 1}"):
+            if other not in layers:
+                continue
+            other_width, other_space = LAYERS[other][1], LAYERS[other][2]
+            other_pitch = other_width + other_space
+            band_lo = coordinate - width // 2 - other_space + 1
+            band_hi = coordinate + width // 2 + other_space - 1
+            cuts = []
+            for rx1, ry1, rx2, ry2 in rects[other]:
+                across_lo, across_hi, along_lo, along_hi = (ry1, ry2, rx1, rx2) if direction == "H" else (rx1, rx2, ry1, ry2)
+                if across_hi < band_lo or across_lo > band_hi or along_hi < lo - END_PITCHES * other_pitch \
+                        or along_lo > hi + END_PITCHES * other_pitch:
+                    continue
+                cuts.append((along_lo - END_PITCHES * other_pitch, along_hi + END_PITCHES * other_pitch))
+            for box in strips(direction, coordinate, width, (lo, hi), merge(cuts), MIN_PITCHES * other_pitch):
+                keepouts.append((other,) + box)
+                crossing_total += box[2] - box[0] if direction == "H" else box[3] - box[1]
+    missing = sorted(cross_nets - crossed)
+    if missing:
+        fail(f"no wire on {args.layers} of the clock nets {', '.join(missing)}")
+    total += crossing_total
 
     with open(args.out_tcl, "w") as handle:
         handle.write(f"# Written by scripts/clock_keepouts.py from {args.start_def}: {len(keepouts)} keep-outs\n")
@@ -309,7 +366,8 @@ def main():
     clock_length = sum(abs(x2 - x1) + abs(y2 - y1) for _, _, layer, x1, y1, x2, y2 in clock_segments if layer in layers)
     print(f"clock_keepouts: {nets_read} nets and {special_read} supply nets read, "
           f"{len(set(s[0] for s in clock_segments))} clock nets with {clock_length / 1000:.1f} um of wire on {args.layers}; "
-          f"{len(keepouts)} keep-outs, {total / 1000:.1f} um of track")
+          f"{len(keepouts)} keep-outs, {total / 1000:.1f} um of track, {crossing_total / 1000:.1f} um of it over and "
+          f"under {len(crossed)} clock nets")
 
 
 if __name__ == "__main__":

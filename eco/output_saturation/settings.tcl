@@ -71,3 +71,15 @@ set eco_guard_hold 5
 set eco_keepout_layers {M3 M4 M5 M6 M7}
 set eco_keepout_pitches 2
 set eco_keepout_macro_halo 2.0
+
+# Clock nets whose wires also get keep-outs on the layers above and below, so that no new
+# wire crosses them there: the lane 1 tree from its clock gate down to the leaf of the latest
+# registers (gen_lane[1].u_lane.write_data_q and captured_word_q). With keep-outs on their own
+# layer only, these nets still gained 0.74 fF outside coupling and the latest registers 1.4 ps
+# more than the earliest one (run record Output saturation ECO, section Clock keep-outs).
+set eco_keepout_cross_nets {
+  gen_lane[1].u_lane.pipeline_clk
+  clknet_0_gen_lane[1].u_lane.pipeline_clk
+  clknet_2_1_0_gen_lane[1].u_lane.pipeline_clk
+  clknet_leaf_2_gen_lane[1].u_lane.pipeline_clk
+}

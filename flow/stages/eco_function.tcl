@@ -710,7 +710,7 @@ if {[llength $unguided] > 0} {
 # route, since the placement check counts every cell under its shapes as blocked, and it is
 # removed once the route is done.
 puts [exec $::env(PYTHON) scripts/clock_keepouts.py $start_build/12_final.def $flow_out/eco_clock_keepouts.tcl \
-  --layers [join $eco_keepout_layers ,] --pitches $eco_keepout_pitches]
+  --layers [join $eco_keepout_layers ,] --pitches $eco_keepout_pitches --cross-nets [join $eco_keepout_cross_nets ,]]
 source $flow_out/eco_clock_keepouts.tcl
 set tech [$db getTech]
 
