@@ -309,9 +309,10 @@ findings on release 1.0 that release 1.1 takes up, and R30 and R31 were found in
        of coupling.
      - minor
      - Open. The ECO's detailed route now keeps off every free track within two pitches of a clock wire on M3 to
-       M7 (``scripts/clock_keepouts.py``). In the fifth ECO build the lane 1 branch net gains 0.02 fF of coupling
-       rather than 2.92 fF, and the skew is 73.7 ps: still 1.4 ps wide of release 1.0, with capacitance that
-       the extraction does not give as coupling, most likely from wires crossing the clock wires on the next
-       layers (not traced wire by wire). That build is not yet signed off from a clean checkout.
-     - own clock check on the ECO database (run record Output saturation ECO, sections Clock skew and Clock
-       keep-outs); ``tests/clock_keepouts/test_clock_keepouts.sh`` for the keep-out script
+       M7 (``scripts/clock_keepouts.py``), and the lane 1 branch net gains 0.02 fF of coupling rather than 2.92
+       fF. In the clean run of release 1.1 (d1fbdcf) the skew is 73.8 ps, 1.5 ps wide of release 1.0: the route
+       still rerouted 46 clock nets whose pins did not change, among them lane 1's root and branch nets. Holding
+       the clock nets as special nets during the route crashed the router's write-back twice; routing from a DEF
+       with the clock nets held, and splicing the wires back, is not yet tried.
+     - own clock check on the ECO database (run record Output saturation ECO, sections Clock skew, Clock
+       keep-outs, Sixth build, a clean run with crossing keep-outs, and Held clock nets); ``tests/clock_keepouts/test_clock_keepouts.sh`` for the keep-out script

@@ -43,14 +43,15 @@ changes for you:
      - ``views/output_saturation/``
 
 The abstract is unchanged. The Liberty models and the SDCs of release 1.1 differ from those of release 1.0
-only in figures. In the views of the release, commit ec8505b, the ``clk`` insertion delay at SS is 172.3 and
-256.7 ps against 171.8 and 252.8 ps, and the ``cfg_clk`` one 85.7 and 102.5 ps against 84.2 and 102.8 ps. The
-views committed under ``views/output_saturation/`` now come from the fifth ECO build, whose route keeps off the
-tracks beside the clock wires and which is not yet signed off from a clean checkout: there ``clk`` reads 172.1
-and 254.6 ps and ``cfg_clk`` 86.2 and 103.4 ps (run record Output saturation ECO, section Clock keep-outs). The
-budget references of the SDCs are other registers near the mean arrival: ``u_reg_port_cfg.port_wdata_q[22]`` for
-``cfg_clk`` in both, and for ``clk`` ``gen_lane[0].u_lane.delay_line_q[9][9]`` in the release and
-``gen_lane[0].u_lane.delay_line_q[9][5]`` in the fifth build.
+only in figures. The views committed at release 1.1, commit d1fbdcf, come from the fifth ECO build, whose route
+keeps off the tracks beside the clock wires: there the ``clk`` insertion delay at SS is 172.1 and 254.6 ps against
+171.8 and 252.8 ps in release 1.0, and the ``cfg_clk`` one 86.2 and 103.4 ps against 84.2 and 102.8 ps (run record
+Output saturation ECO, section Clock keep-outs). The clean run of d1fbdcf rebuilt the LEF and SDCs equal to them
+and the Liberty models with the same 4,412 figures each, which differ by at most 0.16 (ps or fF), and sign-off's
+``rebuilt`` item accepted them (section Sixth build, a clean run with crossing keep-outs). At the first signed-off
+commit, ec8505b, ``clk`` read 172.3 and 256.7 ps and ``cfg_clk`` 85.7 and 102.5 ps. The budget references of the
+SDCs are other registers near the mean arrival: ``u_reg_port_cfg.port_wdata_q[22]`` for ``cfg_clk`` in both, and
+for ``clk`` ``gen_lane[0].u_lane.delay_line_q[9][5]`` in the committed views (``delay_line_q[9][9]`` at ec8505b).
 Sign-off times 22,304 endpoints in release 1.1 and counts 4,920 of them as excepted, against 22,230 and 4,880 in
 release 1.0; the table in section Timing exceptions was counted on release 1.0 and not again on release 1.1.
 Figures in the rest of these notes are those of release 1.0 unless a figure names release 1.1.

@@ -10,7 +10,9 @@ second build used the stage and ECO settings of commit 564309f, which buffer the
 and spread the new flops over three leaf buffers (section Second build). Its views and figures are the ones
 committed at the release (commit ec8505b). The clean-checkout run of the release is in section Release run. Three
 later builds with keep-outs beside the clock wires are in section Clock keep-outs; the views and figures now
-committed come from the fifth of them.
+committed come from the fifth of them. A clean run of commit d1fbdcf, which adds keep-outs over and under four lane
+1 clock nets, is the sixth build and the sign-off of release 1.1 (section Sixth build, a clean run with crossing
+keep-outs), and three tries to hold the clock wires during the route are in section Held clock nets.
 
 Patched netlist and cones
 -------------------------
@@ -520,11 +522,133 @@ The fifth build's stage log, sign-off summary and own clock check::
    PASS  ss  clk skew 73.7 ps (limit 80) from gen_lane[0].u_lane.half_term_im_q[0]$_DFF_P_/CLK to gen_lane[1].u_lane.write_data_q[0]$_SDFFE_PP0P_/CLK
 
 
+Sixth build, a clean run with crossing keep-outs
+------------------------------------------------
+
+Commit d1fbdcf added keep-outs over and under four lane 1 clock nets, from the lane's clock gate down to the leaf
+of the latest registers, on the layers above and below their wires (``--cross-nets`` of
+``scripts/clock_keepouts.py``). ``make signoff`` ran on a clean clone of that commit, in an empty build folder with
+the locked limits beside the clone, at seven threads, with an empty ``HOME``, on 15 cores. It started at 10:13:54
+UTC and ended at 14:03:48 UTC, 13,794 s (3 h 50 min), and exited with status 0.
+
+Release 1.0 first: ``SIGNOFF PASS guastalla_ec: 30 passed; not applicable: frozen, antenna, levels, faults``, with
+``lock``, ``rebuilt`` and ``record`` passing and every own check passing (skew 72.3 ps at SS from
+``gen_lane[0].u_lane.half_term_im_q[0]`` to ``gen_lane[1].u_lane.write_data_q[0]``, as before). The ECO stage laid
+18,724 keep-out shapes (361 keep-outs cut at a macro), 121.4 um of them over and under the four named nets, and
+routed to 0 violations. Release 1.1: ``SIGNOFF PASS output_saturation: 31 passed; not applicable: antenna, levels,
+faults``, with ``lock``, ``rebuilt``, ``frozen``, ``goals`` and ``record`` passing, and every own check passing on
+its database (slice, SLVT, reset simulation of the patched RTL and of the netlist, scan shift 8 of 8 chains,
+floorplan and chains, clock, Liberty models). The views committed at d1fbdcf are the fifth build's; the rebuilt
+LEF and SDCs equal them, and the rebuilt Liberty files differ in figures only: each holds the same 4,412 figures,
+which differ by at most 0.16 (ps or fF), and sign-off's ``rebuilt`` item accepted them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0
+     - Fifth build
+     - Sixth build (d1fbdcf)
+   * - Clock skew at SS, own clock check (ps)
+     - 72.3
+     - 73.7
+     - 73.8
+   * - ``clk`` insertion at SS, own clock check (ps)
+     - 293.9
+     - 295.6
+     - 295.7
+   * - Clock skew, sign-off's figure (ps)
+     - 67.1
+     - 68.4
+     - 68.5
+   * - Setup at SS (ps)
+     - +36.9
+     - +31.5
+     - +32.2
+   * - Hold at FF, at SS (ps)
+     - +7.7, +26.2
+     - +9.1, +25.9
+     - +8.7, +23.9
+   * - Nets rerouted
+     -
+     - 3,110
+     - 3,115
+   * - Clock-pin slew (ps)
+     - 26.5
+     - 28.6
+     - 28.6
+   * - Wire length (um)
+     - 280,775
+     - 292,710
+     - 292,732
+
+The crossing keep-outs did not narrow the skew. On the TT parasitics of the hand-off views,
+``clknet_0_gen_lane[1].u_lane.pipeline_clk`` still gained 0.47 fF (0.12 fF of it coupling) and
+``clknet_2_1_0_gen_lane[1].u_lane.pipeline_clk`` 0.35 fF (0.06 fF coupling), and the arrivals at SS moved as in
+the fifth build: lane 1's registers 1.78 ps later on average, the earliest register 0.35 ps and the latest 1.82
+ps. The cause is in the final DEFs. Of the 647 clock nets, 3 changed pins (the leaf nets that took the new flops),
+and 46 more kept their pins but not their wires: the ``clk`` and ``cfg_clk`` port nets, ``clk_regs`` and
+``clk_west``, the three delay nets after the ``clk`` port, the 16 root nets (``clknet_0_*``), the 12 outputs of
+the lane clock gates, and 11 branch and leaf nets. The detailed
+route had ripped up and rerouted them where its new wires met them. ``clknet_0_gen_lane[1].u_lane.pipeline_clk``
+went from 41 DEF lines of wiring to 68, with new M4 and M6 segments. Section Clock skew says that no net of the
+latest register's clock path was rerouted in the second build; that was not checked against the DEF there, and
+in the sixth build two of its nets were.
+
+The sixth build's stage log, sign-off summary and own clock check::
+
+   ECO: 1283 cells added, 0 resized, 773 removed, 0 moved, 826 more nets cleared
+   ECO: 18724 routing keep-out shapes beside the clock wires, 361 keep-outs cut at a macro
+   ECO: 0 router violations after the ECO route
+   ECO timing: setup 32.2 ps, hold 8.7 ps over the extracted layout
+   PASS  rebuilt      9 of 9 items passed, 1 s
+   PASS  frozen       7 of 7 items passed, 308 s
+   PASS  drc          3 of 3 items passed, 1672 s
+   PASS  gatesim      24 of 24 items passed, 1758 s
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS output_saturation: 31 passed; not applicable: antenna, levels, faults
+   PASS  ss  clk skew 73.8 ps (limit 80) from gen_lane[0].u_lane.half_term_im_q[0]$_DFF_P_/CLK to gen_lane[1].u_lane.write_data_q[0]$_SDFFE_PP0P_/CLK
+   eco-signoff: every check passed
+
+The picture ``runs/release_1_1_layout.png`` is drawn from this run's GDS.
+
+The keep-outs cannot stop that, since the router moves the clock wires themselves. Holding the clock nets was
+tried next (section Held clock nets).
+
+Held clock nets
+---------------
+
+The router reads the wire of a special net as fixed and writes back only the nets that it routes. A copy of the
+ECO stage of d1fbdcf therefore marked every clock net that kept its release 1.0 wire (644 of the 647) as special
+just before the detailed route, and was to mark them plain again after it and fail if any held net's encoded wire
+(``dbWire`` data and opcodes, entry for entry) had changed. The crossing keep-outs were left out of its settings.
+It ran three times from the sixth build's release 1.0 database and patched netlist, at seven threads, the first
+two beside the sixth build's release 1.1 sign-off:
+
+- **First try.** The router stopped before its first pass on 433 ``DRT-0218`` errors (guide not connected to the
+  design) on the held nets, whose route guides from release 1.0 were still in the database.
+- **Second try, guides removed.** The held nets' guides were destroyed before the route. The route passed 3,992,
+  274, 225, 10 and 0 violations in 28 minutes, and then the program crashed (signal 11) while the router wrote its
+  pin access points back to the database (``dbITerm::setAccessPoint`` from ``io::Writer::updateDbAccessPoints``).
+  Nothing of the route was saved.
+- **Third try, pin access afresh.** Every instance was also given no access pattern (``setPinAccessIdx -1``), so
+  that the router computed pin access for all of them. The route passed the same counts in 26 minutes and crashed
+  at the same place.
+
+The held nets are therefore not in the flow: the ECO stage is that of d1fbdcf, and the skew of release 1.1 stays
+1.5 ps wider than release 1.0's. The way that remains is to route outside the session that holds the database:
+write the ECO's DEF with the clock nets among the special nets, route the changed nets in a session read from that
+DEF, and splice their wires back into the database, then check that every clock net's wire equals release 1.0's.
+It has not been tried.
+
 Not checked
 -----------
 
 The skew is not held at release 1.0's figure: 75.9 ps in the release run against 72.3 ps (section Clock skew),
-and 73.7 ps in the fifth build with the clock keep-outs (section Clock keep-outs). Sign-off's mutants are drawn over the whole
+73.7 ps in the fifth build with the clock keep-outs (section Clock keep-outs), and 73.8 ps in the sixth build,
+the signed-off release 1.1, whose route still rerouted 46 clock nets (section Sixth build, a clean run with
+crossing keep-outs). Holding the clock wires during the route crashed the router twice (section Held clock
+nets). Sign-off's mutants are drawn over the whole
 design, and only 2 of its 50 fell in the new logic; seven faults planted in the new logic are each caught by the
 patched bench (run record Release 1.1 bench). The memories' timing and power are estimates, and DRC samples windows of the die, as in
 release 1.0.

@@ -252,7 +252,8 @@ The records beside this file give the detail.
      - 0
      - +9.3
      - 0
-     - 0   * - :doc:`output_saturation_eco`, fourth build (clock keep-outs, macros left out), sign-off's parasitics
+     - 0
+   * - :doc:`output_saturation_eco`, fourth build (clock keep-outs, macros left out), sign-off's parasitics
      - the patches and settings of 564309f, the keep-out stage of the development tree
      - ECO routed, 0 router violations; sign-off 30 passed, rebuilt failed on the views of the second build
      - 49,476 placed, 1,283 added, 773 removed
@@ -272,5 +273,17 @@ The records beside this file give the detail.
      - +31.5
      - 0
      - +9.1
+     - 0
+     - 0
+   * - :doc:`output_saturation_eco`, sixth build (crossing keep-outs), clean run, sign-off's parasitics
+     - d1fbdcf, clean clone, ``make signoff``
+     - release 1.0 SIGNOFF PASS (30 checks) and release 1.1 SIGNOFF PASS (31 checks), every own check passed on both;
+       skew 73.8 ps; 3 h 50 min
+     - 49,476 placed, 1,283 added, 773 removed
+     - 6,627 standard cells
+     - 61.5%
+     - +32.2
+     - 0
+     - +8.7
      - 0
      - 0

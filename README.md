@@ -8,7 +8,8 @@ clock of 1.1264 GHz, 11 cycles for each sample at 102.4 Msps, and a 50 MHz regis
 
 ![Routed layout](runs/release_1_1_layout.png)
 
-The picture shows the routed block of release 1.1 (M2 to M7 with the M6 and M7 straps). The two history macros
+The picture shows the routed block of release 1.1, from the GDS of the clean run of commit d1fbdcf, drawn by
+`flow/stages/route_picture.py` (M2 to M7 with the M6 and M7 straps). The two history macros
 and the six coefficient macros stand in their staggered columns on the west. The placed layout of the first
 sign-off, with the slice columns of each lane, is in `runs/layout_placed.png`.
 
@@ -28,45 +29,47 @@ locked, buffer the new loads of cone inputs with little setup slack, clock and s
 hold and route the changed nets (specification, section Release 1.1 ECO). Release 1.1 is judged by its own sign-off configuration, `signoff/output_saturation.toml`, with a frozen table
 against the release 1.0 database.
 
-The ECO's change from release 1.0, from sign-off's frozen check on the release run (run record Output
-saturation ECO, section Release run):
+The ECO's change from release 1.0, from sign-off's frozen check on the clean run of commit d1fbdcf (run record
+Output saturation ECO, section Sixth build, a clean run with crossing keep-outs):
 
 | Figure | Value |
 | --- | --- |
 | Cells added | 1,283 (goal at most 1,345): 1,214 cone gates, 18 flops, 1 buffer for a tight cone input, 50 hold buffers |
 | Cells removed | 773 (goal at most 1,028), every one a gate of a replaced cone |
 | Cells resized, moved | 0, 0 |
-| Nets rerouted | 3,022 |
-| Setup at SS | +36.9 ps before, +33.2 ps after |
-| Hold at FF | +7.7 ps before, +9.3 ps after |
+| Nets rerouted | 3,115 |
+| Setup at SS | +36.9 ps before, +32.2 ps after |
+| Hold at FF | +7.7 ps before, +8.7 ps after |
 
-Release 1.1 is signed off: `make signoff` on a clean checkout of commit ec8505b gave `SIGNOFF PASS` for release 1.0
-and for release 1.1, and every own check passed on both databases (see Releases). One requirement of the plan is
-not met: the ECO must not widen the clock skew, and it widened it from 72.3 to 75.9 ps at SS, within the 80 ps
+Release 1.1 is signed off: `make signoff` on a clean checkout of commit d1fbdcf gave `SIGNOFF PASS` for release 1.0
+and for release 1.1, and every own check passed on both databases, in 3 h 50 min (see Releases). Its ECO route
+keeps off the free tracks beside the clock wires (`scripts/clock_keepouts.py`, specification, section Release 1.1
+ECO). The first signed-off commit, ec8505b, had no keep-outs. One requirement of the plan is not met: the ECO must
+not widen the clock skew, and it widened it from 72.3 to 73.8 ps at SS (75.9 ps at ec8505b), within the 80 ps
 limit (see Closed and open).
 
-Since the release, the ECO's detailed route keeps its wires off the free tracks beside the clock wires
-(`scripts/clock_keepouts.py`, specification, section Release 1.1 ECO). Its development build, the fifth ECO build,
-narrows the widening to 73.7 ps and passes every own check; its hand-off views and its figures in
-`runs/signoff.csv` are the ones now committed (run record Output saturation ECO, section Clock keep-outs). It is
-not yet signed off from a clean checkout, and the skew is still 1.4 ps wider than release 1.0's.
+The hand-off views and the figures in `runs/signoff.csv` committed at release 1.1 come from the fifth ECO build,
+a development build of the same keep-out stage; the clean run rebuilt the LEF and SDCs equal to them and Liberty
+figures within 0.16 ps or fF, which sign-off's `rebuilt` item accepted (run record Output saturation ECO, sections
+Clock keep-outs and Sixth build, a clean run with crossing keep-outs).
 
 ## Targets and results
 
 Release 1.0 is signed off (commit 04a39b5, run record Release sign-off). The release 1.1 column is the sign-off
-of the release run of commit ec8505b (run record Output saturation ECO, section Release run).
+of the clean run of commit d1fbdcf (run record Output saturation ECO, section Sixth build, a clean run with
+crossing keep-outs).
 
 | Target | Limit | Release 1.0 | Release 1.1 |
 | --- | --- | --- | --- |
-| Core clock `clk` at SS | 887.784 ps (1.1264 GHz) | setup +36.9 ps | setup +33.2 ps |
-| Hold at SS and FF, both modes | met | +7.7 ps at FF, +26.2 ps at SS | +9.3 ps at FF, +26.5 ps at SS |
+| Core clock `clk` at SS | 887.784 ps (1.1264 GHz) | setup +36.9 ps | setup +32.2 ps |
+| Hold at SS and FF, both modes | met | +7.7 ps at FF, +26.2 ps at SS | +8.7 ps at FF, +23.9 ps at SS |
 | Guard band (specification, Guard band) | setup +9 ps, hold +5 ps | met | met |
 | Throughput (`bench_cycles_per_sample`) | at most 11 | 11 | 11 |
 | Latency (`bench_latency_cycles`) | at most 20 | 18 | 18 |
 | Placed cells | about 50,000 | 48,966 standard cells and 8 macros | 49,476 and 8 macros |
 | Outline (`die_area_um2`) | at most 13,210 um2, 2:1 | 161.46 x 81.81 um, 13,209 um2 | unchanged |
-| Clock skew at SS | within 80 ps | 72.3 ps (own clock check) | 75.9 ps, widened (own clock check) |
-| Clock-pin slew at TT | at most 60 ps | 26.5 ps | 28.4 ps |
+| Clock skew at SS | within 80 ps | 72.3 ps (own clock check) | 73.8 ps, widened (own clock check) |
+| Clock-pin slew at TT | at most 60 ps | 26.5 ps | 28.6 ps |
 | Signal routing | M1 to M7 | 0 router and 0 DRC violations | 0 and 0, every net connected |
 | Static IR drop | within 3% per rail | 1.68% | 1.68% |
 | Power, workload at TT | reported | 43.8 mW | 43.9 mW |
@@ -103,7 +106,7 @@ Open:
 
 | Item | Figure | Cause and next step |
 | --- | --- | --- |
-| Clock skew of release 1.1 | 75.9 ps at SS in release 1.1 (ec8505b) and 73.7 ps in the fifth ECO build, against 72.3 ps in release 1.0, limit 80 ps | The ECO must not widen the skew, though it leaves the tree as it was. The cause is traced: the ECO's rerouted signal nets ran beside clock wires, and the lane 1 branch net above the latest register, `gen_lane[1].u_lane.write_data_q[0]`, gained 2.92 fF of coupling (run record Output saturation ECO, section Clock skew). The route now keeps off the free tracks within two pitches of a clock wire, and that net gains 0.02 fF of coupling in the fifth build. The remaining 1.4 ps comes with capacitance on the lane 1 clock nets that the extraction does not give as coupling, most likely from the ECO's wires crossing them on the next layers, which the keep-outs do not cover; it was not traced wire by wire (section Clock keep-outs). Next: keep the ECO's crossings off the latest registers' clock nets, then a clean `make signoff` of the release commit, about 3.5 h |
+| Clock skew of release 1.1 | 73.8 ps at SS in release 1.1 (d1fbdcf), 75.9 ps at ec8505b, against 72.3 ps in release 1.0, limit 80 ps | The ECO must not widen the skew, though it leaves the tree as it was. The cause is traced in two parts (run record Output saturation ECO, sections Clock skew, Clock keep-outs and Sixth build). First, the ECO's new signal wires ran beside clock wires: the route now keeps off the free tracks within two pitches of a clock wire, and the lane 1 branch net above the latest register, `gen_lane[1].u_lane.write_data_q[0]`, gains 0.02 fF of coupling instead of 2.92 fF. Second, the detailed route rips up and reroutes clock nets where its new wires meet them: in the clean run of d1fbdcf, 46 clock nets whose pins did not change have other wires than in release 1.0, among them lane 1's root and branch nets, which gained 0.47 and 0.35 fF, and lane 1's registers arrive 1.8 ps later against 0.35 ps for the earliest register. Keep-outs over and under those nets changed nothing. Holding every clock net as a special net during the route made the router crash while writing back its pin access points, twice (section Held clock nets). Next: route the ECO's nets in a session read from a DEF that holds the clock nets among the special nets, splice the wires back and check each clock net's wire against release 1.0's; then a clean `make signoff`, about 4 h |
 | Mutants in the new logic | 2 of 50 drawn mutants fell in it | sign-off draws over the whole design; seven planted faults cover the rest (run record Release 1.1 bench) |
 | Shift timing in the own scripts | gated registers unclocked in `shift` | the kit's sequential Liberty keeps the clock gates' `when` condition, so OpenSTA stops `clk` at the gates with `scan_en` at 1; `make worst-paths` lists for `shift` are incomplete (run record Clock skew trace). Sign-off times `shift` in full |
 | Exception count of sign-off | 4,880 against 4,876 counted | sign-off counts 4 endpoints for each raw-reset exception in `func`, and the 2 extra pins were not identified |
@@ -118,13 +121,13 @@ Each release is named by its commit, so the steps work on a fresh clone without 
 | Release | Commit | State |
 | --- | --- | --- |
 | 1.0 | 04a39b5 | signed off, two clean runs of `make signoff` (run record Release sign-off), and two later clean builds of its flow equal through the GDS (run record Release 1.0 rebuild) |
-| 1.1 | ec8505b | signed off: one clean run of `make signoff`, `SIGNOFF PASS` for release 1.0 (30 checks) and release 1.1 (31 checks), every own check passed on both, 3 h 29 min (run record Output saturation ECO, section Release run) |
-| 1.1 with clock keep-outs | 6d49fda | not released: development build only (fifth ECO build), own checks passed, sign-off with `--record` gave `SIGNOFF PASS output_saturation: 30 passed` (record written, not compared) (run record Output saturation ECO, section Clock keep-outs) |
+| 1.1 | d1fbdcf | signed off: one clean run of `make signoff`, `SIGNOFF PASS` for release 1.0 (30 checks) and release 1.1 (31 checks), every own check passed on both, 3 h 50 min; ECO route with clock keep-outs, skew 73.8 ps (run record Output saturation ECO, section Sixth build, a clean run with crossing keep-outs) |
+| 1.1, first sign-off | ec8505b | signed off: one clean run of `make signoff`, `SIGNOFF PASS` for release 1.0 (30 checks) and release 1.1 (31 checks), every own check passed on both, 3 h 29 min; no keep-outs, skew 75.9 ps (run record Output saturation ECO, section Release run) |
 
 To rebuild and sign off release 1.1, with release 1.0 built and signed off first as its start:
 
     git clone REPOSITORY guastalla_ec && cd guastalla_ec
-    git checkout ec8505b
+    git checkout d1fbdcf
     ln -sfn /path/to/an/empty/folder build      # optional, build/ may be a plain folder
     make signoff
 
@@ -132,8 +135,8 @@ To rebuild release 1.0 alone, check out 04a39b5 instead and run the same `make s
 
 At release 1.0, `make signoff` runs every stage at seven threads (`NUM_THREADS`), the thread count at which builds
 were shown to repeat, and took about 2 hours on 15 cores. From commit d15bffd on, `make signoff` signs off both
-releases, and it runs release 1.1's ECO stages beside release 1.0's sign-off; at release 1.1 it took 3 h 29 min on
-15 cores. After a run that changes the figures
+releases, and it runs release 1.1's ECO stages beside release 1.0's sign-off; at release 1.1 (d1fbdcf) it took 3 h
+50 min on 15 cores. After a run that changes the figures
 or the views, `make signoff RECORD=1` writes `runs/signoff.csv`, and `make views-commit`, `make eco-views-commit`
 and `make eco-frozen` refresh the views and the frozen table, which are committed before the confirming run.
 
