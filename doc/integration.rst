@@ -229,13 +229,15 @@ Resets and bring-up
 
 Both resets are active low and asynchronous at the pins. Each passes through two plain flops of its own clock, so
 its assertion and its release are both synchronous inside the block, and you need no reset synchronizer of your
-own. ``rst_n`` belongs to ``clk`` and ``cfg_rst_n`` to ``cfg_clk``. In the constraints each raw reset is bounded
-to one ``clk`` period (887.784 ps) to the first synchronizer flop, with hold cut.
+own if you hold each reset low as the Guastalla-EC interface description requires (section Ports). ``rst_n``
+belongs to ``clk`` and ``cfg_rst_n`` to ``cfg_clk``. In the constraints each raw reset is bounded to one ``clk``
+period (887.784 ps) to the first synchronizer flop, with hold cut.
 
 A core reset alone (``rst_n``) clears the core, its registers, its coefficients and its handshake levels, and
 starts an initialization that writes zeros to every memory word in 256 cycles. Outputs stop, and frame and
 sample numbering restart at 0. A register request that has not been acknowledged waits for the initialization to
-end and then runs again with the same held data.
+end and then runs again with the same held data, except as the Guastalla-EC interface description gives in
+section Where requests meet, row "``rst_n`` alone in mid-handshake".
 
 A configuration reset alone (``cfg_rst_n``) clears the ``cfg_clk`` side. It drops ``reg_ack`` and the request
 level and invalidates both staged coefficient halves. The streams are not affected, and the core keeps its

@@ -27,7 +27,7 @@ Ports
      - in
      - 1
      - asynchronous
-     - core reset, active low
+     - core reset, active low, held low for at least two rising edges of ``clk`` with the clock running
    * - ``rx_valid``
      - in
      - 1
@@ -77,7 +77,8 @@ Ports
      - in
      - 1
      - asynchronous
-     - configuration reset, active low
+     - configuration reset, active low, held low for at least two rising edges of ``cfg_clk`` with the clock
+       running
    * - ``reg_req``
      - in
      - 1
@@ -150,8 +151,11 @@ The port is synchronous to ``cfg_clk`` and uses a four-phase handshake. You rais
 ``reg_ack`` is high. Every access is acknowledged exactly once, and ``reg_ack`` never rises while ``reg_req`` is
 low. A whole handshake that reaches the core takes about 140 ns (seven ``cfg_clk`` cycles) in the testbench,
 most of it in the two synchronizers, and a coefficient access in traffic can wait up to one frame for its slot.
-Accesses answered on the ``cfg_clk`` side (an I-half write, a staged Q-half read, ``PORT_STATUS``) do not cross. No access is acknowledged while the core is in reset or
-initialization.
+Accesses answered on the ``cfg_clk`` side (an I-half write, a staged Q-half read, ``PORT_STATUS``) do not cross.
+Any other request reaches the core within three ``cfg_clk`` cycles of the first ``cfg_clk`` edge that samples
+``reg_req`` high. A request that waits through a core reset reaches it within five ``cfg_clk`` cycles after the
+initialization ends. No access is acknowledged while the core is in reset or initialization, except as the row
+"``rst_n`` alone in mid-handshake" of section Where requests meet gives.
 
 The registers are listed in the specification, section Register map.
 
@@ -193,9 +197,13 @@ Where requests meet
        coefficients, initializes for 256 cycles and numbers frames and samples from 0 again. Valids during that
        time are ignored and set no status.
    * - ``rst_n`` alone in mid-handshake
-     - A request that has not yet been acknowledged waits for the initialization to end and then runs again
-       with the same held data, and ``reg_ack`` rises once for it. A request whose ``reg_ack`` is already high is
-       complete: ``reg_ack`` stays high until ``reg_req`` falls, and the access is not made again.
+     - Until the ``cfg_clk`` side sees the reset, within four ``cfg_clk`` cycles after ``rst_n`` falls,
+       ``reg_ack`` can still rise for an access that the core completed before its reset (a read returns the
+       value from before the reset) or for one answered on the ``cfg_clk`` side. Such an access is complete and
+       is not made again. Any other request that has not yet been acknowledged waits for the initialization to
+       end and then runs again with the same held data, and ``reg_ack`` rises once for it. A request whose
+       ``reg_ack`` is already high is complete: ``reg_ack`` stays high until ``reg_req`` falls, and the access is
+       not made again.
    * - ``cfg_rst_n`` alone in traffic
      - The streams are not affected. The core keeps its configuration and coefficients.
    * - ``cfg_rst_n`` alone in mid-handshake

@@ -83,8 +83,8 @@ the delay lines hold
 ``u_a(m, j) = h_a(m - 1 - j)`` for ``j = 0 .. 10 x ADJ_LANES - 1``.
 
 Echo lane ``l`` uses ``u_e(m, 10 l + t)`` at tap ``t = 0 .. 9``. Adjacent lane ``l`` (numbered from 0 within its
-group, and placed after the echo lanes) uses ``u_a(m, 10 l + t)``. With ``c(t)`` the filter coefficient of tap
-``t`` in the set that is active in frame ``m``, each lane forms
+group) is lane ``ECHO_LANES + l`` of the register map and uses ``u_a(m, 10 l + t)``. With ``c(t)`` the filter
+coefficient of tap ``t`` in the set that is active in frame ``m``, each lane forms
 
 ``p(t) = c(t) x u`` (complex: ``p_I = c_I u_I - c_Q u_Q``, ``p_Q = c_I u_Q + c_Q u_I``), and
 ``a = p(0) + p(1) + ... + p(9)``.
@@ -133,12 +133,13 @@ tap ``k = m mod 10`` of the set active in frame ``m``. The update uses the outpu
 ``C' = sat23(C + T)``, for I and Q alike, where ``C`` is the stored 23-bit part and ``sat23`` clamps to
 ``-2^22`` and ``2^22 - 1``.
 
-``S`` and the enable come from the step register of the lane's reference. The new word is written in the spare
-slot of frame ``m`` and is first used in frame ``m + 1``. No update is written when ``m < 2``, when the step of
-the lane's reference is disabled, or when a register-port access to the same lane takes the spare slot of frame
-``m``. The last case is a dropped update and increments the saturating counter ``DROPPED``. Only an access that
-reaches the macro takes the spare slot (an I-half read, or a Q-half write with a valid staged I half), and an
-update that would not have been written anyway is not counted.
+``S`` and the enable come from the step register of the lane's reference. ``S`` and the enable are the values
+in effect in frame ``m``. The new word is written in the spare slot of frame ``m`` and is first used in frame
+``m + 1``. No update is written when ``m < 2``, when the step of the lane's reference is disabled, or when a
+register-port access to the same lane takes the spare slot of frame ``m``. The last case is a dropped update and
+increments the saturating counter ``DROPPED``. Only an access that reaches the macro takes the spare slot (an
+I-half read, or a Q-half write with a valid staged I half), and an update that would not have been written anyway
+is not counted.
 
 The update of frame ``m`` depends only on frames ``m - 2`` and ``m``, whatever the time between frames. A pause
 in the received stream therefore delays updates but loses none, and the two updates pending across a pause are
@@ -301,7 +302,8 @@ Clock domains and resets
 levels from end to end. The request level crosses into ``clk`` through a two-flop synchronizer and the held
 write, address and data registers are captured under the synchronized request. The acknowledge and a ready level
 cross back the same way, with the read data held in ``clk`` registers. The port gives no acknowledge while the
-core is in reset or initialization. The held registers of both sides belong to no reset, so they stay stable
+core is in reset or initialization, except as the interface description gives in section Where requests meet,
+row "``rst_n`` alone in mid-handshake". The held registers of both sides belong to no reset, so they stay stable
 while the other domain captures them.
 
 Both resets are active low and asynchronous at the pins. Each passes through two plain flops of its own clock
@@ -317,7 +319,8 @@ initialization sequence, which writes zeros to all 256 words of both rings and a
 macro in 256 cycles. Every clock gate is held open during reset and initialization, so every register starts
 from a known value. The core counts as in reset until the sequence ends. Frame and sample numbering restart at
 0 after it. A request that is still high waits for the sequence to end and then runs, so an access that was
-made but not yet acknowledged is made again with the same held data.
+made but not yet acknowledged is made again with the same held data, except as the same row of the interface
+description gives.
 
 A configuration reset alone (``cfg_rst_n``) clears the ``cfg_clk`` side, drops the request level and
 ``reg_ack``, and invalidates both staged halves. The core keeps processing with its configuration, completes an
